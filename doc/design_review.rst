@@ -1,0 +1,142 @@
+==========================================
+Sparrow-RRS Design Review
+==========================================
+
+.. sectnum::
+
+Findings
+========
+
+The following table gives each fault found by working concrete cases through
+the architecture, with its severity, the fix or the reason for none, and the
+test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 28 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Claim on an open bank
+     - A whole-swap bank claim holds the scheduler's RD to a bank that the
+       aggressor's ACT left open, and the PRE that would close it waits
+       behind that RD, so the rank deadlocks.
+     - serious
+     - The bank is owned only during a copy segment, which starts with the
+       bank closed, ``t_rp`` met and no request to it outstanding.
+     - ``make model``, ``+test=swap``
+   * - Forwarded commands not timed
+     - A forwarded RD one cycle after an engine WR leaves 20 nCK after it,
+       against a write-to-read spacing of over 68 nCK.
+     - serious
+     - One timing checker holds both slots from actual issue cycles.
+       Forwarded latency is variable and the scheduler's data are matched by
+       the tag in the pass-through field.
+     - Protocol monitor in every run, ``+test=timing``
+   * - RIT cannot take every swap
+     - The commit finds no free way after the rows were copied, so the
+       logical row reads its partner's data.
+     - serious
+     - Both ways are reserved before the claim, with at most one resident
+       moved. Otherwise the swap is deferred and the walker goes first.
+     - Reference model fill test, ``+test=capacity``
+   * - Claim stops the input
+     - A request to a claimed bank blocks the other 31 banks for a whole
+       swap, about 26 requests per 1,000 cycles.
+     - serious
+     - Requests to the bank wait only while a segment runs. Only ACTs to the
+       two claimed rows wait from claim to commit.
+     - ``+test=stall``, ``+test=workload``
+   * - Window residency
+     - With every request kept to ``hazard_cycles`` after issue, depth 16
+       gives about 0.76 requests per cycle, and tWR in the window needs 51
+       entries.
+     - serious
+     - ACT, PRE, PREA and REF leave at issue. RD and WR stay without tWR.
+       The depth must be at least 18 at the reset timing.
+     - ``+test=workload``, ``+test=latency``
+   * - MBIST during traffic
+     - A start with live pairs overwrites the RIT, and rows read each
+       other's data.
+     - serious
+     - A start is taken only while idle after the clear walk and before the
+       first request. Otherwise it is ignored with a sticky flag.
+     - ``+test=mbist``
+   * - Core reset alone
+     - A request is accepted at the edge after ``rst_n`` falls and then
+       erased, and a write burst stops half way.
+     - serious
+     - ``sch_ready`` and the PHY valids fall at once with the reset. The
+       scheduler issues PREA and reinitializes the rank.
+     - ``+test=reset_core``, ``+test=resets_min``
+   * - Macro power counted twice
+     - The kit's placeholder macro power and the specification's macro power
+       add to 61.7 mW against 25 mW.
+     - serious
+     - The sign-off reads run-time macro views without the placeholder power
+       groups. The M8 and M9 straps are wider over the tracker and copy
+       regions.
+     - The flow's first static IR run, not run yet
+   * - Gated clock branches
+     - Balancing many gated branches breaks the 350 ps insertion limit, and
+       leaving them unbalanced breaks the 80 ps skew.
+     - serious
+     - About 30 coarse gates, SLVT clock cells and free leaves delayed after
+       the tree.
+     - The flow's first clock tree run with the insertion and skew script,
+       not run yet
+   * - Checkerboard bumps
+     - Every bump column holds both nets, so one M9 strap cannot feed both.
+     - minor
+     - A VDD and a VSS M9 strap run side by side under each bump column.
+     - The flow's first power grid run with the bump script, not run yet
+   * - Two ranks on one subchannel
+     - Two engines on one shared bus each find their own command legal, so
+       an engine RD and the other rank's forwarded RD overlap on the data
+       bus.
+     - serious
+     - None in this block. The engine assumes the rank's buses are its own,
+       and a subchannel arbiter outside is needed. The case stays open.
+     - Nothing covers it yet
+   * - Slot spacing in core cycles
+     - An engine RD in slot 1 of cycle 0 and a forwarded RD in slot 0 of
+       cycle 2 are 6 nCK apart, which a count in core cycles passes.
+     - serious
+     - The checker and the bench's monitor measure every spacing in nCK,
+       with slot 1 at 4t+2.
+     - ``+test=timing``, protocol monitor
+   * - Busy bank starves a claimed swap
+     - Alternating ACTs to two other rows of the claimed bank keep it open
+       whenever ``t_rp`` is met, so a segment starts only after a REF.
+     - serious
+     - After ``seg_wait`` cycles, ACTs to the bank wait until the segment
+       starts, while RD, WR and PRE flow.
+     - ``+test=swap``
+   * - Replacement discards counts
+     - Two rows that evict each other in a full set each restart at 1 and
+       never reach the threshold.
+     - serious
+     - A replacing entry takes the evicted count plus 1, and a request sets
+       the count to the lowest of the other ways.
+     - Reference model, ``+test=swap``
+   * - Single epoch bit revives counts
+     - A set untouched for one epoch reads as valid two epochs later, with
+       old counts under a discarded key.
+     - serious
+     - The tracker sweeps every set after each flip, and the flip waits for
+       the sweep.
+     - ``+test=epoch``
+   * - Stall of a whole swap
+     - An ACT to a claimed row holds the input, REF included, until the
+       commit, far longer than one segment.
+     - serious
+     - The longest stall is stated as one whole swap, 4,228 cycles at the
+       reset timing. The scheduler's time-outs and refresh margin must cover
+       it.
+     - ``+test=stall``
+
+None of the bench runs, models or flow runs named above has been run on the
+design yet.

@@ -1,0 +1,792 @@
+==========================================
+Sparrow-RRS Design Specification
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+Sparrow-RRS is the randomized row-swap engine of a server processor's DDR5
+memory controller. It mitigates row hammer by moving heavily activated rows to
+random places in their bank. One engine serves one rank, between the command
+scheduler and the PHY interface, and it is built as one flat block, top module
+``sparrow_rrs``, in ASAP7 at 1.0 GHz. It holds about 50,000 standard cells
+and 13 SRAM macros.
+
+The core clock ``clk`` is the DRAM clock at a 1:4 gear ratio, so one core
+cycle is 4 DRAM clocks and carries 320 data bits of the 40-bit ECC
+subchannel at 8,000 MT/s. The ports, the request format, the DRAM timing
+rules, the registers and the outcome wherever requests meet are given in the
+Sparrow-RRS Interface Specification, which this document does not repeat.
+
+Normal operation
+----------------
+
+Every scheduler request passes the remap path and leaves on command slot 0 in
+order, 5 cycles after acceptance when it waits nowhere. An ACT has its row
+translated through the row indirection table (RIT). RD, WR and PRE take the
+physical row that the bank's last forwarded ACT opened, held in a 32-entry bank
+table. In parallel the activation tracker counts the ACTs of each logical row
+in a keyed, hashed table.
+
+When a row reaches the programmed threshold, the tracker queues a swap
+request. The swap sequencer takes it, the partner selector draws a random
+unremapped row in the same bank, and the RIT reserves room for both
+directions of the pair. The pair is then claimed, and the sequencer copies the
+two rows through the copy buffer in six segments with its own commands on
+slot 1. Both RIT entries are committed after the last segment, and later ACTs
+to either row open the other one.
+
+An epoch is a programmed number of forwarded REFs, nominally one refresh
+window. At each epoch flip the engine takes a fresh entropy value, rekeys the
+tracker, reseeds the partner selector's LFSR and marks the current pairs as the
+previous epoch's. The unswap walker restores those pairs on idle bus cycles
+during the new epoch.
+
+Units
+=====
+
+The following table lists the units, one module each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Function
+   * - Request input
+     - ``rrs_req_in``
+     - 2-entry skid buffer, registered ready, input holds
+   * - Keyed hash
+     - ``rrs_hash``, ``rrs_hash_inv``
+     - 22-bit keyed bijection and its inverse, one cycle
+   * - Activation tracker
+     - ``rrs_tracker``
+     - Set read-modify-write, replacement, same-set forwarding, write
+       queues, threshold detection, sweep, clear walk
+   * - Row indirection table
+     - ``rrs_rit``
+     - Two-choice hashed table, lookup, reservation, commit, removal
+   * - Bank table
+     - ``rrs_bank_table``
+     - Open state and physical row of each of the 32 banks
+   * - Hazard window
+     - ``rrs_window``
+     - Issue queue, outstanding count, hazard checks against claims and
+       segments
+   * - DRAM timing checker
+     - ``rrs_timing``
+     - Spacing and bank state for both slots, in nCK
+   * - Partner selector
+     - ``rrs_partner``
+     - 64-bit LFSR, draws and rejection
+   * - Swap sequencer
+     - ``rrs_swap_seq``
+     - Reservation, claim, segments, slot-1 commands, commit
+   * - Copy buffer
+     - ``rrs_copy_buf``
+     - Read capture, buffer access, write data timing
+   * - Unswap walker
+     - ``rrs_unswap``
+     - Scan of the RIT for previous-epoch pairs
+   * - Epoch control
+     - ``rrs_epoch``
+     - REF count, flip, entropy pulls, key and seed
+   * - Register bridge and file
+     - ``rrs_reg_bridge``, ``rrs_regs``
+     - Clock crossing and registers
+   * - Memory BIST
+     - ``rrs_mbist``
+     - March C- on all 13 macros, compare, MISR
+   * - Wrappers
+     - ``rrs_sram_256x256``, ``rrs_sram_256x64``, ``rrs_clock_gate``,
+       ``rrs_sync``, ``rrs_reset_sync``
+     - Kit macros, clock gate, synchronizer, reset synchronizer
+
+Remap path
+==========
+
+Stages
+------
+
+The remap path has six stages, given in the following table. A request
+accepted at edge ``t`` is in C1 in the cycle after it and reaches the slot-0
+output register C5 so that ``phy_cmd0_valid`` is high from edge t+5.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+C0     Skid buffer of 2 entries with registered ``sch_ready``. Holds (a)
+       to (e) of the Interface Specification, section 5.4, act here.
+C1     RIT hashes A and B of {bank, row}. An ACT is passed to tracker T1.
+       A REF is counted for the epoch.
+C2     Both candidate RIT sets read (hash A in macro 0 or 1, hash B in
+       macro 2 or 3). Bank table read.
+C3     16 tag compares and physical row selection. An ACT writes the
+       bank table. A RD, WR or PRE takes its row from an ACT to the same
+       bank in C4 (bypass), else from the table.
+C4     Issue queue. The head leaves when the timing checker allows it.
+C5     Slot-0 output register.
+=====  ==================================================================
+
+Requests that must wait for a claim or a segment wait in C0, before
+translation, so no translation can go stale across a commit. Only ACTs read
+the RIT, and hold (e) keeps two ACTs from entering C1 in consecutive cycles,
+so at least every other cycle leaves both RIT macro pairs free for
+maintenance.
+
+Hazard window
+-------------
+
+The hazard window holds every request from C1 to issue, and every issued RD
+and WR for ``hazard_cycles`` further cycles. It gives the outstanding count
+for hold (d) and answers two questions for the sequencer: whether any request
+to a given bank, and whether any request to a given row, is outstanding. A
+window entry holds the request's command, bank and logical and physical rows.
+Its depth is ``HAZARD_DEPTH`` (section 18.1).
+
+DRAM timing checker
+-------------------
+
+The checker keeps, for each bank, the nCK of the last ACT, RD, WR and PRE and
+the open state, and for the rank the last four ACTs, the last RD and WR in
+each bank group, and the last REF. Every time is the nCK at which the command
+really left, 4t for slot 0 and 4t+2 for slot 1. A candidate is legal when
+every spacing of the Interface Specification, section 7, is met against these
+times. The slot-1 candidate is also checked against the slot-0 command of the
+same cycle. The checker also gives, per bank, a flag for "closed with
+``t_rp`` met", which the sequencer uses to start a segment. Its decisions are
+combinational from registered candidates.
+
+Keyed hash
+==========
+
+The hash is a 22-bit bijection of x = {bank[4:0], row[16:0]} under a 64-bit
+key k. It is a three-round Feistel network on 11-bit halves. With L0 =
+x[21:11] and R0 = x[10:0], round i (0, 1, 2) uses the round key
+K_i = k[11i+10 : 11i] and computes::
+
+    t       = R_i ^ K_i
+    F       = t ^ (rotl11(t, 1) & rotl11(t, 2)) ^ rotl11(t, 5)
+    L_(i+1) = R_i
+    R_(i+1) = L_i ^ F
+
+The result is y = {L3, R3}, and rotl11 rotates an 11-bit value left.
+``rrs_hash_inv`` runs the rounds backwards. The three uses of the hash are the
+following.
+
+=============  ============================  ===========  =============
+Use            Key                           Set          Tag
+=============  ============================  ===========  =============
+Tracker        Epoch key                     y[9:0]       y[21:10]
+RIT hash A     64'h9E37_79B9_7F4A_7C15       y[8:0]       y[21:9]
+RIT hash B     64'hC2B2_AE3D_27D4_EB4F       y[8:0]       y[21:9]
+=============  ============================  ===========  =============
+
+Because the hash is a bijection, the set index and tag together give back
+{bank, row}. The RIT uses this to find a resident entry's other candidate set.
+
+Activation tracker
+==================
+
+Organization
+------------
+
+The tracker holds 8,192 counters in four 256x256 macros. A tracker set is one
+macro word of 8 ways, selected by set[9:8] (macro) and set[7:0] (address).
+Way w occupies bits [32w+31 : 32w] as {epoch[31], tag[30:19], count[18:0]}.
+A way is empty when its count is 0 or its epoch bit differs from the current
+epoch bit.
+
+Pipeline
+--------
+
+T1 hashes the logical {bank, row} of an ACT with the epoch key. T2 reads the
+set word, unless the set is in T3, T4 or a write queue, in which case the
+newest copy is forwarded instead. T3 is the single-cycle loop that applies the
+update rules below and produces the new word. When the next cycle's update
+hits the same set, the new word is forwarded into T3 with its increment and
+way selection, in one cycle. T4 writes through a 2-entry write queue per
+macro, which retires one write in a cycle without a read of that macro.
+
+Update rules
+------------
+
+Each ACT updates its set by the following rules.
+
+* A hit, a non-empty way with an equal tag, adds 1 to its count.
+* A miss replaces the way with the lowest count (an empty way counts 0, and a
+  tie goes to the lowest way index). The new entry takes the tag, the current
+  epoch bit and the evicted count plus 1, so an empty way gives 1.
+* When the new count reaches the threshold, {bank, row} is pushed into the
+  4-entry swap request queue and the count is set to the lowest count among
+  the other seven ways, where empty ways count 0.
+* When the queue is full, the count stays at the threshold value and no
+  request is made, so the row's next ACT raises the request again.
+* A row already in the queue is not pushed again, and its count is set as if
+  it had been pushed.
+
+A replacing entry inherits the evicted count, so two rows that evict each
+other in a full set keep climbing and reach the threshold. The count after a
+request is the set's floor, so a row that stays hot is requested again after
+at most ``threshold`` further ACTs.
+
+Sweep and restore operations
+----------------------------
+
+After each epoch flip the tracker sweeps all 1,024 sets and sets the count of
+every way whose epoch bit differs from the current one to 0. Without the
+sweep, a set untouched for one epoch would read as valid again two epochs
+later, with old counts under a discarded key. A sweep operation enters T1 in a
+cycle without an ACT and only while its macro's write queue is empty, and
+passes T2 to T4 like an update. The sweep visits set {k[1:0], k[9:2]} for
+k = 0 to 1,023, so consecutive operations use different macros.
+
+A restore operation enters T1 in the same way, ahead of the sweep. It carries
+the aggressor of a deferred swap and sets that row's count to the threshold,
+as a hit or as a miss under the replacement rule. The row's next ACT therefore
+raises its request again.
+
+Clear walk
+----------
+
+At reset release and after MBIST, the clear walk writes 0 to all 256 words of
+the four tracker macros and the four RIT macros in parallel, in 256 cycles.
+``sch_ready`` is low until it ends.
+
+Row indirection table
+=====================
+
+Organization
+------------
+
+The RIT holds 8,192 entries, so 4,096 pairs, in four 256x256 macros. Hash A
+sets (512) live in macros 0 and 1, selected by set[8], and hash B sets in
+macros 2 and 3. A set is one macro word of 8 ways, and way w occupies bits
+[32w+31 : 32w] as {valid[31], epoch[30], tag[29:17], partner[16:0]}.
+
+An entry maps the logical row X of bank b to the physical row ``partner``. It
+lives in set hashA(b, X) or in set hashB(b, X), with the tag of that hash. A
+swap of A and P writes both A to P and P to A, and an unswap removes both.
+The epoch bit records the epoch of the commit. Lookup ignores it, and the
+walker restores the entries whose bit differs from the current one.
+
+Lookup
+------
+
+An ACT reads both candidate sets in C2, which are in different macro pairs
+and so are read in parallel, and compares the 16 tags in C3. A hit gives the
+partner row, and a miss leaves the row unchanged.
+
+Maintenance
+-----------
+
+Reservation reads, commit and removal read-modify-writes, resident moves,
+walker scans and partner checks use a macro only in a cycle in which the remap
+path does not read it. Only one swap or unswap is in flight, so reserved ways
+need no mark.
+
+Placement and reservation
+-------------------------
+
+Before the claim, the RIT reserves a free way for each of the two new entries
+in one of its candidate sets. An entry takes the candidate set with more free
+ways, hash A on a tie, and the lowest free way in it. When both rows share a
+candidate set and both choose it, that set needs two free ways.
+
+When the candidate sets of a new entry are both full, the RIT may move one
+resident entry to make room, and at most one move is made per swap. The
+residents of the hash A set are tried in way order, then those of the hash B
+set. A resident's key {bank, row} follows from the inverse hash of its set
+index and tag, and with it the resident's other candidate set. The first
+resident whose other set has a free way is moved. The move writes the new way
+before it clears the old one, so a lookup between the two writes still finds
+the entry.
+
+If no reservation is possible, the swap is deferred. A restore operation puts
+the aggressor's count back at the threshold, DEFERRED counts up,
+STATUS.swap_deferred is set, and the walker goes ahead of new swaps.
+
+Swap sequencer
+==============
+
+Order of a swap
+---------------
+
+The sequencer takes the oldest request of the swap request queue while
+CTRL.enable is 1, the first entropy value has arrived and no swap or unswap is
+in flight. A swap of aggressor A of bank b proceeds in the following steps.
+
+1. If A is remapped, its pair is unswapped first, as a separate operation.
+2. The partner selector draws P (section 8).
+3. The RIT reserves ways for A to P and P to A (section 6.4).
+4. The pair is claimed once no request to either row is outstanding. From the
+   claim on, ACTs to either row wait in C0.
+5. Six segments copy the rows (Interface Specification, section 6.1).
+6. Both RIT entries are committed with the current epoch bit, and the pair is
+   released. A new claim is never made in the cycle of a release.
+
+Segments
+--------
+
+A segment starts only in a cycle in which the checker shows bank b closed
+with ``t_rp`` met and no request to bank b is outstanding. From then until its
+PRE leaves, every request to bank b waits in C0. Each segment issues an ACT,
+64 or 128 CAS commands at increasing columns and a PRE, each as soon as the
+checker allows it on slot 1. In segments 2 and 5 the first WR waits at least
+``hazard_cycles`` after the last RD, because the buffer macros are single
+port and every read beat must be written before write data are read. After
+``seg_wait`` cycles without a start, ACTs to bank b are held (hold (c)) until
+the segment starts.
+
+An unswap of the pair (X, Y) runs the same six segments on physical rows X and
+Y and then removes both entries.
+
+Partner selector
+================
+
+The partner selector is a 64-bit Fibonacci LFSR with the polynomial
+x^64 + x^63 + x^61 + x^60 + 1, which shifts one step in every cycle. It is
+reseeded at each flip with the held entropy value rotated by 32 bits, and an
+all-zero seed is replaced by 1. A draw takes lfsr[16:0] as the candidate row
+in bank b. The candidate is rejected when it is remapped (a RIT lookup in a
+maintenance cycle), when it equals A or when it is a claimed row. After 16
+rejected draws the swap is deferred.
+
+Copy buffer
+===========
+
+The five 256x64 macros form 256 words of 320 bits, with macro k holding bits
+[64k+63 : 64k]. A word is one beat. Read beats are written in arrival order
+from the segment's base word. For an engine WR issued in cycle ``w``, the
+buffer is read in cycle w + ``wr_lat`` - 2, the macro output is registered, and
+the beat leaves the ``phy_wr_data`` register in cycle w + ``wr_lat``, which
+sets the minimum ``wr_lat`` of 4. Both ``phy_`` data buses are registered at
+the pins.
+
+Unswap walker and epoch
+=======================
+
+Walker
+------
+
+After a flip every valid entry of the previous epoch is to be restored. The
+walker scans the RIT words in maintenance cycles and unswaps each pair it
+finds, using the entry's partner to locate the other direction. It runs when
+no swap request waits, and ahead of new swaps while a swap is deferred or when
+the REFs left in the epoch fall below ``unswap_margin``. STATUS.walker_busy is
+high while previous-epoch entries remain.
+
+Epoch control
+-------------
+
+Epoch control counts forwarded REFs in C1. After ``epoch_refs`` REFs, the flip
+waits until the walker has finished, the sweep has ended, no swap or unswap is
+in flight and the next entropy value is held. At the flip the epoch bit
+toggles, the tracker key takes the held value, the LFSR takes it rotated by
+32 bits, the sweep starts and a new pull starts. After reset the engine pulls
+twice, and until the first value arrives the key is 0 and no swap starts.
+
+Register bridge
+===============
+
+The ``clk_reg`` side registers ``reg_req``, ``reg_we``, ``reg_addr`` and
+``reg_wdata``. The request level crosses to ``clk`` through ``rrs_sync``. The
+``clk`` side performs the access once per request, holds the read data in a
+register and raises a done level, which crosses back. ``reg_ack`` rises one
+``clk_reg`` edge after done is seen, with ``reg_rdata`` loaded from the held
+read data when done is seen. When ``reg_req`` falls, the ``clk`` side drops
+done, and ``reg_ack`` falls after done is seen low. The address, write flag,
+write data and read data are held stable by the handshake, so they cross as
+qualified buses.
+
+The entropy port works the other way. The ``clk`` side raises a pull level
+that crosses to ``clk_reg``, where the 4-phase handshake runs on
+``reg_ent_req`` and ``reg_ent_ack``. The data are captured into a ``clk_reg``
+register, and a done level crosses back to ``clk``, where the data are taken.
+
+Memory BIST
+===========
+
+``rrs_mbist`` runs March C- (10N operations, N = 256) on all 13 macros in
+parallel at 1.0 GHz, with solid backgrounds. The element order, the start and
+rejection rules and the result registers are given in the Interface
+Specification, section 11. During the test the macros' wrappers take address,
+write enable and data from the controller, and the raw read words go to one
+comparator and one MISR per macro.
+
+The MISR compacts each macro's read responses over time, after an XOR fold of
+the word in space, the arrangement of a space compactor followed by a
+time-domain MISR that is described in the thesis "Research on deterministic
+BIST with low test cost" (abstract). The register is an LFSR-based signature
+analyser in the sense of the paper "BIST technique of digital circuits based
+on improved Tent chaotic sequence", section 1.2, which uses a CRC register
+built from an LFSR for response analysis. The per-macro compare flag is the
+pass or fail result. The signature adds a check that the read path and
+compactor ran, because a fault-free macro always gives the same value.
+
+Memories
+========
+
+All 13 macros are the kit's single-port fakeram views, each behind its own
+wrapper. Their Liberty views hold a typical corner only, so every figure that
+rests on them is an estimate. The following table lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 18 14 22
+
+   * - Use
+     - Instances
+     - Kit macro
+     - Size (um)
+     - Word
+   * - Activation tracker
+     - ``u_trk_ram0`` to ``u_trk_ram3``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 8 ways of {epoch, tag 12, count 19}
+   * - Row indirection table
+     - ``u_rit_ram0`` to ``u_rit_ram3``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     - 8 ways of {valid, epoch, tag 13, partner 17}
+   * - Copy buffer
+     - ``u_buf_ram0`` to ``u_buf_ram4``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 64 bits of a 320-bit beat
+
+The typical view gives 218 ps clock to output and 50 ps setup and hold. With
+the 10% derate that a typical-only view takes, the read is budgeted at 240 ps
+(estimate). Every macro output is registered in the next stage. The views'
+power tables are placeholders, so power and IR use the specification's macro
+power instead (section 16.3).
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+``clk`` has a 1.0 ns period and ``clk_reg`` a 5.0 ns period, and they are
+asynchronous to each other. In scan shift both run at 10 ns. Setup
+uncertainty is 30 ps and hold uncertainty 8 ps in every mode.
+
+Resets
+------
+
+Each reset asserts asynchronously at its pin and is released through
+``rrs_reset_sync``, two stages of asynchronously cleared flops that are not
+scanned, followed by two stages of pipelined synchronous distribution in plain
+scan flops. ASAP7 scan flops have no asynchronous reset, so the core's
+registers are reset synchronously. The outputs that must fall at once
+(``sch_ready``, ``phy_cmd0_valid``, ``phy_cmd1_valid``, ``phy_wr_valid``,
+``reg_ack`` and ``reg_ent_req``) are ANDed with the asynchronously cleared
+synchronizer output of their domain. In ``test_mode`` the reset pins bypass
+the synchronizers.
+
+The minimum lengths are 16 ``clk`` cycles for ``rst_n`` and 8 ``clk_reg``
+cycles for ``rst_reg_n``. ``rst_n`` must reach every ``clk`` flop through the
+4 release stages, and core_reset_seen must be captured by a two-flop
+synchronizer in the ``clk_reg`` domain, which needs up to 3 ``clk_reg`` edges
+(15 ns). ``rst_reg_n`` must pass the 4 ``clk_reg`` release stages, and the
+``clk`` side must see the bridge's request level fall. What each reset does
+alone is stated in the Interface Specification, section 12.
+
+Modes
+-----
+
+The sign-off modes are given in the following table, with the values held by
+case analysis.
+
+=========  ================================  ======================================
+Mode       Clocks                            Held by case analysis
+=========  ================================  ======================================
+func       ``clk`` 1.0 ns, ``clk_reg`` 5 ns  ``test_mode`` 0, ``test_se`` 0,
+                                             BIST active flag 0
+shift      ``clk`` and ``clk_reg`` at 10 ns  ``test_mode`` 1, ``test_se`` 1
+mbist      ``clk`` 1.0 ns, ``clk_reg`` 5 ns  ``test_mode`` 0, ``test_se`` 0,
+                                             BIST active flag 1
+=========  ================================  ======================================
+
+The BIST active flag is the output of the register in ``rrs_mbist`` that
+selects the macro inputs, so the func mode times the functional paths into
+the macros and the mbist mode times the controller's.
+
+Clock domain crossings
+----------------------
+
+Every crossing passes through an ``rrs_sync`` of two flops and is constrained
+with a 1.0 ns ``set_max_delay``. The following table lists them.
+
+=================================  ================  ===========================
+Signal                             From, to          Kind
+=================================  ================  ===========================
+Register request level             ``clk_reg``,      Synchronized level
+                                   ``clk``
+Register done level                ``clk``,          Synchronized level
+                                   ``clk_reg``
+Address, write flag, write data    ``clk_reg``,      Qualified by request level
+                                   ``clk``
+Read data                          ``clk``,          Qualified by done level
+                                   ``clk_reg``
+Entropy pull level                 ``clk``,          Synchronized level
+                                   ``clk_reg``
+Entropy done level                 ``clk_reg``,      Synchronized level
+                                   ``clk``
+Entropy data                       ``clk_reg``,      Qualified by done level
+                                   ``clk``
+``test_mbist``                     pin, ``clk``      Synchronized, edge detected
+``rst_n``                          pin, ``clk``      Reset synchronizer
+Core reset seen                    ``clk``,          Synchronized level
+                                   ``clk_reg``
+``rst_reg_n``                      pin, ``clk_reg``  Reset synchronizer
+=================================  ================  ===========================
+
+Clock gating
+------------
+
+``rrs_clock_gate`` wraps ``ICGx1_ASAP7_75t_L`` with its SE pin on ``test_se``.
+Gates are few and coarse. Each gates at least 64 flops, and there are about 30
+of them, on the copy path data registers, the MBIST compare and MISR
+registers, and the hazard window entry groups. Free leaves are delayed after
+the tree to match gated ones.
+
+Scan
+----
+
+Every flop is scanned except the reset synchronizers' first two stages. There
+are 16 chains on ``clk`` and one on ``clk_reg``, each stitched by location
+after placement and balanced within 2%. No chain ends on the first stage of a
+synchronizer.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization counts standard cells and macros over the core area. The macros
+take 8 x 33.25 x 84.0 + 5 x 16.72 x 42.0 = 25,855 um2. The cells are estimated
+at about 8,000 um2 in LVT (10,000 flops and 40,000 logic cells). At the
+starting utilization of 54% the core is (25,855 + 8,000) / 0.54 = 62,695 um2.
+A rectangle 1.2 times as wide as tall then measures sqrt(62,695 / 1.2) =
+229 um high and 274 um wide. The outline is fixed from the first synthesis's
+area and locked at RTL freeze.
+
+Regions
+-------
+
+The floorplan follows the data flow from the north and east pins.
+Coordinates are in um from the core's southwest corner and move with the
+outline. The following table gives the regions.
+
+================  =====================  =====================================================
+Region            Place                  Contents
+================  =====================  =====================================================
+RIT               x 0 to 97, y 57 to     Two columns of two macros, west column mirrored,
+                  229                    pins facing a 30 um channel with the remap stages,
+                                         RIT logic and bank table
+Tracker           x 97 to 194, y 57 to   The same arrangement, channel with the T3 loop and
+                  229                    write queues
+Window and        x 194 to 222           Hazard window, timing checker, swap sequencer
+sequencer
+Copy buffer       x 222 to 239, y 6 to   Five macros in a column, mirrored so the pins
+                  224                    face east
+Copy channel      x 239 to 274           PHY input and output registers, copy data path
+South strip       x 0 to 194, y 0 to 57  Register bridge and file, epoch, partner, walker,
+                                         MBIST controller, reset synchronizers
+================  =====================  =====================================================
+
+Macro orientation
+-----------------
+
+Macro pins are on M4, which runs horizontally, so macros are placed R0 or MY
+and keep their pins on their vertical edges. In each macro column pair the
+west column is MY and the east column R0, so the pins face the channel
+between them. The copy buffer column is MY, so its pins face the copy channel.
+Macros are placed by script from queries, with halos, and keep-outs cover
+channel mouths where global routing shows overflow.
+
+Pins
+----
+
+Pins are placed by edge as given in the following table. North and south
+pins use the vertical layers M5 and M7, and east pins the horizontal layers M4
+and M6.
+
+==================  ==============  =====  ============================================
+Edge                Group           Pins   Placement
+==================  ==============  =====  ============================================
+north               ``sch_``        82     Over the north ends of the RIT and tracker
+                                           channels
+east                ``phy_``        761    Along the whole edge, about 0.30 um apart on
+                                           average over two layers
+south               ``reg_``,       180    West part, under the south strip
+                    ``reg_ent_``,
+                    ``test_``
+southwest corner    clocks,         4      ``clk``, ``clk_reg``, ``rst_n``,
+                    resets                 ``rst_reg_n``
+==================  ==============  =====  ============================================
+
+Clock tree, power and IR
+========================
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, and the farthest sinks, at the copy
+channel's north end, are about 500 um away by Manhattan distance. The tree
+reaches the north and east regions over the macros on M6 and M7. The budget is
+given in the following table.
+
+=====================================  ===========  ===========
+Item                                   LVT          SLVT
+=====================================  ===========  ===========
+Trunk, repeated BUFx12 on M6, 500 um   230 ps       190 ps
+Clock gate and leaf level              100 ps       85 ps
+Insertion delay                        330 ps       about 280 ps
+Limit                                  350 ps       350 ps
+=====================================  ===========  ===========
+
+With the 5% derate and a gate of up to 68 ps, an LVT tree reaches 343 to
+366 ps. The tree's buffers and gates are therefore SLVT, which is a few
+hundred cells against the 32% SLVT limit. Skew is held within 80 ps, and registers on port
+paths lie within 50 ps (5% of the period) of the mean arrival. Macro clock
+pins hang on the register tree. Insertion and skew at registers and macro
+clock pins are measured by the project's script.
+
+Power grid and bumps
+--------------------
+
+Signals use M1 to M7, and M8 and M9 carry only power. The grid has M1 and M2
+rails, M5 and M6 straps, sparse M7 straps, and a mesh of wide M8 and M9 straps
+under the bumps, wider over the tracker and copy regions. Macros are joined
+from M5 to their M4 supply pins.
+
+Bumps sit at a 50 um pitch from (25, 25) um off the die's southwest corner,
+which gives 5 rows and 5 or 6 columns on the planned outline. A bump is VDD where the sum of its
+column and row indices is even and VSS elsewhere, so every column and row
+holds both nets. A VDD and a VSS M9 strap therefore run side by side under
+each bump column. Each bump has a 16 um square pad, and its feed points are
+where its own net's M9 straps cross under the pad.
+
+Static IR budget
+----------------
+
+The specification's limit is a static drop of 3% per rail at 1.25 times the
+power-virus power. Static drop scales with current, so the limit is
+3% / 1.25 = 2.4% per rail at the workload's own power, which is 16.8 mV at
+0.70 V, at the typical corner. The limit applies to this block's grid from
+the bumps down. Any drop above the bumps belongs to the level above.
+
+The macros are taken at 2.5 mW per 256x256 macro and 1.0 mW per 256x64
+macro, each accessed every cycle, 25 mW in all. The flow gives the sign-off
+a run-time copy of each macro's Liberty view with the placeholder power
+groups removed, so the macros draw exactly this power. The cells are expected
+to add 25 to 50 mW, about 1 W/mm2 in all (estimate). The hot spot is expected
+where the clock trunk, the tracker loop and the copy path meet, at the tracker
+region's east side. The IR ECO on the routed, timing-closed database adds
+straps and vias there and spreads clock buffers, and setup and hold stay met.
+
+Timing budgets
+==============
+
+The budgets apply at SS, 0.63 V, 100 C, with 5% derates on cells and nets,
+and are given in the following table.
+
+==========================  ==============================================================
+Item                        Budget
+==========================  ==============================================================
+Core cycle                  1000 ps less 30 ps uncertainty, about 850 ps of flop-to-flop
+                            logic after derate
+SRAM read                   240 ps clock to output after derate, registered at the next
+                            flop (estimate)
+Tracker T3 loop             About 800 ps with parallel increments, the longest core path
+Scheduler in or out         400 ps outside, about 520 ps inside, first or last flop near
+                            the pin
+PHY in or out               500 ps outside, about 420 ps inside, registered at the pin
+Register port               2.2 ns outside of 5.0 ns
+Clock                       At most 350 ps insertion (about 280 ps planned), 80 ps skew,
+                            port registers within 50 ps of the mean
+Hold                        Met at FF with 8 ps uncertainty and 50 ps SRAM hold
+                            (estimate)
+==========================  ==============================================================
+
+Placed timing at SS must be within 5% of the period (WNS no worse than
+-50 ps) with scan flops, clock gates, derates and uncertainty in before
+routing starts.
+
+Sizes and margins
+=================
+
+Hazard depth
+------------
+
+At full rate a request is outstanding for 4 cycles in the pipeline, and a RD
+or WR for ``hazard_cycles`` (24) more. RD and WR leave at most one every
+c(t_ccd_s) = 2 cycles, where c(x) = ceil(x / 4). The full-rate occupancy is
+therefore 4 + 24 / 2 = 16. ``sch_ready`` is registered and the skid buffer
+takes the request of the lag cycle, so ``HAZARD_DEPTH`` must be at least
+16 + 2 = 18. The planned depth of 32 leaves 14 entries for forwarded commands
+that wait for the timing checker. Depths of 16 and 17, which the parameter allows,
+do not hold full rate at the reset timing.
+
+Copy data and swap time
+-----------------------
+
+A swap moves 1,024 beats, which is 1,024 data cycles: 128 in each of
+segments 1, 3, 4 and 6, and 256 in each of segments 2 and 5. The same-bank
+spacing makes a whole swap much longer. From the Interface Specification,
+section 13.13, it takes T_swap = 4,228 cycles at the reset timing, of which
+1,024 carry data.
+
+Swaps per epoch
+---------------
+
+At the reset values an epoch is 8,192 REF intervals of 3,900 cycles, 31.9 M
+cycles. Each REF keeps every bank closed for c(t_rfc) = 295 cycles, which
+leaves 29.5 M cycles. One swap or unswap at a time gives at most
+29.5 M / 4,228 = 6,984 operations per epoch. Every pair made in one epoch is
+restored in the next, so the steady state allows about 3,490 swaps per epoch,
+below the 4,096 that the RIT holds. This figure assumes a rank without
+competing traffic in the swapped banks, so the real rate is lower. The
+shortfall is listed as a known limit.
+
+Tracker sweep
+-------------
+
+The sweep needs 1,024 operations. ACTs reach the tracker at most every other
+cycle (hold (e)), so at least half of the cycles are free, and the sweep ends
+within about 2,048 cycles plus the pipeline when ACTs spread over the macros.
+The shortest epoch is one REF interval, 3,900 cycles, which leaves about 1,850
+cycles of margin. ACTs that all hit one macro can delay that macro's part, and
+the flip waits for the sweep, so a late sweep delays the flip but never lets a
+stale count revive.
+
+MBIST
+-----
+
+March C- takes 10 x 256 = 2,560 cycles per test on every macro at once, and
+the result is ready within 2,600 cycles of the start. The clear walk then
+takes 256 cycles. Each macro's MISR takes 1,280 reads.
+
+RIT capacity
+------------
+
+The RIT holds 8,192 entries in 1,024 sets of 8 ways, so 4,096 pairs at full
+load. A hashed table with two choices and one move per insertion does not
+reach full load. The swaps per epoch that the reference model reaches before
+its first failed reservation, as the minimum over many seeds, is
+**to be filled in from the reference model's fill test run**. Any shortfall
+against 4,096 is listed with that figure.
+
+Longest stall
+-------------
+
+The longest ``sch_ready`` stall is one whole swap, 4,228 cycles plus at most
+64 cycles of sequencer overhead at the reset timing, as derived in the
+Interface Specification, section 13.13. It exceeds one REF interval.

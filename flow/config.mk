@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------------------
+# config.mk  ORFS settings of the row-swap engine
+# ------------------------------------------------------------------------------
+
+export PROJECT_DIR     ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR         = $(PROJECT_DIR)/flow
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = sparrow_rrs
+export DESIGN_NICKNAME  = sparrow_rrs
+
+export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE         = $(FLOW_DIR)/sdc/flow.sdc
+
+# The flow SDC leaves test_mode and test_se free, so shift paths get hold
+# repair; the sign-off modes hold them by case analysis.
+export FLOW_SDC         = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+MACRO_NAMES             = fakeram7_256x256 fakeram_256x64
+MACRO_LEFS              = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS              = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+# LVT is the primary flavour, so flops and clock buffers are LVT.
+export ASAP7_USE_VT         = LVT SLVT
+export CORNER               = WC
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock FAx1/HAxp5 adder map and ABC's own mapping inside synth leave
+# long carry chains at this size, so both are off.
+export ADDER_MAP_FILE       =
+export SYNTH_ARGS           = -noabc
+
+# DONT_USE_CELLS must also come from make's command line, because the
+# platform overwrites it; the root Makefile passes this list.
+export SPARROW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ------------------------------------------------------------------------------
+# Timing corners
+# ------------------------------------------------------------------------------
+
+export CORNERS              = slow fast
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export SETUP_SLACK_MARGIN   = 0
+export HOLD_SLACK_MARGIN    = 10
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Outline width over height, and the starting utilization of cells and
+# macros over the core, in percent
+export FLOORPLAN_RATIO      = 1.2
+export FLOORPLAN_UTIL       = 54
+export CORE_MARGIN          = 1.08
+
+# The outline is derived from the synthesized area until RTL freeze, when
+# CORE_WIDTH and CORE_HEIGHT (um) fix it.
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/tcl/core_size.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/tcl/scan_replace.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/tcl/macro_place.tcl
+
+export MACRO_HALO           = 2.16
+export MACRO_PLACE_HALO     = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X    = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y    = $(MACRO_HALO)
+
+# Channel widths between macro columns, and the copy channel at the east edge
+export MACRO_CHANNEL        = 30
+export COPY_CHANNEL         = 35
+
+# Scan replacement keeps the reset synchronizers as they are
+export SCAN_EXCLUDE         = *u_rst_sync* *rrs_reset_sync*
+export SCAN_CHAINS_CLK      = 16
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+export PDN_TCL              = $(FLOW_DIR)/tcl/pdn.tcl
+export BUMP_PITCH           = 50
+export BUMP_OFFSET          = 25
+export BUMP_PAD             = 16
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/tcl/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/tcl/scan_stitch.tcl
+
+export PLACE_DENSITY        = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN    = 1
+export TNS_END_PERCENT      = 100
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Signals stay on M1 to M7, so M8 and M9 carry power only
+export MIN_ROUTING_LAYER    = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The SDC is read again once the tree is built, so port budgets follow it
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,0 +1,29 @@
+# ------------------------------------------------------------------------------
+# shift.sdc  Scan shift mode constraints
+# ------------------------------------------------------------------------------
+
+if {[info exists ::env(FLOW_DIR)]} { set sdc_dir $::env(FLOW_DIR)/sdc } else { set sdc_dir flow/sdc }
+
+# Both clocks shift at 100 MHz
+set clk_period     10000
+set clk_reg_period 10000
+source $sdc_dir/clocks.sdc
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports test_se]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+# Every port takes 20% of the shift period
+set sch_delay      2000
+set phy_delay      2000
+set reg_delay      2000
+set test_delay     2000
+set test_reg_delay 2000
+source $sdc_dir/interfaces.sdc

@@ -1,0 +1,72 @@
+#!/bin/sh
+# =============================================================================
+# run.sh        Build and check the Murphi protocol models
+# =============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+work="$root/build/model"
+threads=4
+status=0
+
+command -v rumur >/dev/null 2>&1 || { echo "FAIL rumur not found (Debian package rumur)"; exit 1; }
+command -v gcc >/dev/null 2>&1 || { echo "FAIL gcc not found"; exit 1; }
+mkdir -p "$work" || exit 1
+
+# check MODEL MUTANT DEADLOCK EXPECT: EXPECT is pass, or the message a mutant must fail with
+check() {
+    model=$1
+    mutant=$2
+    deadlock=$3
+    expect=$4
+    name="${model}_m${mutant}"
+
+    sed "s/^  MUTANT      : 0;/  MUTANT      : ${mutant};/" "$root/model/$model.m" > "$work/$name.m"
+    if ! grep -q "^  MUTANT      : ${mutant};" "$work/$name.m"; then
+        echo "FAIL $name: MUTANT constant not found"
+        status=1
+        return
+    fi
+    if ! rumur --quiet --threads $threads --deadlock-detection "$deadlock" \
+            --output "$work/$name.c" "$work/$name.m" \
+        || ! gcc -std=gnu11 -O2 -mcx16 -o "$work/$name" "$work/$name.c" -lpthread; then
+        echo "FAIL $name: build"
+        status=1
+        return
+    fi
+
+    start=$(date +%s)
+    timeout 600 "$work/$name" > "$work/$name.log" 2>&1
+    result=$?
+    seconds=$(( $(date +%s) - start ))
+    states=$(grep -E '^[[:space:]]*[0-9]+ states' "$work/$name.log" | awk '{print $1}')
+
+    if [ "$expect" = pass ]; then
+        if [ $result -eq 0 ] && grep -q "No error found" "$work/$name.log"; then
+            echo "PASS $name: ${states:-?} states in ${seconds} s"
+        else
+            echo "FAIL $name: exit $result, see $work/$name.log"
+            status=1
+        fi
+    elif [ $result -ne 0 ] && grep -q "$expect" "$work/$name.log"; then
+        echo "PASS $name fails as it must: $expect"
+    else
+        echo "FAIL $name: expected failure \"$expect\" not seen, see $work/$name.log"
+        status=1
+    fi
+}
+
+# models as designed
+check rrs_messages 0 stuck      pass
+check rrs_pipeline 0 stuttering pass
+
+# mutants that each check must catch
+check rrs_messages 1 stuck      "no request in the window during a segment"
+check rrs_messages 2 stuck      "read returns the wrong data"
+check rrs_pipeline 1 stuttering "scheduler command to the bank during a copy segment"
+check rrs_pipeline 2 stuttering "CAS to the wrong physical row"
+check rrs_pipeline 3 stuttering "stale translation"
+check rrs_pipeline 4 stuttering "stale translation"
+
+exit $status

@@ -1,0 +1,57 @@
+#!/bin/sh
+# =============================================================================
+# run.sh  Build the testbench and run every test
+# =============================================================================
+
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=$root/build/tb
+mkdir -p "$build"
+cd "$root"
+
+# The kit's clock gate model is the RVT cell with timing checks, so a plain
+# model of the LVT cell is written for the build
+cat > "$build/icg_model.v" <<'MODEL'
+module ICGx1_ASAP7_75t_L (output GCLK, input ENA, input SE, input CLK);
+  reg enable_latch;
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+MODEL
+
+# design sources and macro models
+design=${RRS_DESIGN:-"rtl/*.v"}
+models="$build/icg_model.v"
+for f in tb/models/*.v; do
+  [ -f "$f" ] && models="$models $f"
+done
+
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --threads 1 \
+  --top-module sparrow_rrs_tb -Itb -Mdir "$build/obj" -o sparrow_rrs_tb \
+  tb/rrs_tb_pkg.sv tb/rrs_tb_scheduler.sv tb/rrs_tb_dram.sv tb/rrs_tb_monitor.sv \
+  tb/rrs_tb_entropy.sv tb/sparrow_rrs_tb.sv $models $design > "$build/build.log" 2>&1 || {
+  tail -30 "$build/build.log"
+  echo "0 passed, 12 failed"
+  exit 1
+}
+
+passed=0
+failed=0
+for test in workload latency swap capacity epoch regs mbist reset_core reset_reg resets_min timing stall; do
+  start=$(date +%s.%N)
+  timeout 120 "$build/obj/sparrow_rrs_tb" +test=$test +period_ns=1 > "$build/$test.log" 2>&1
+  end=$(date +%s.%N)
+  last=$(tail -1 "$build/$test.log")
+  seconds=$(echo "$end - $start" | bc)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$test.log"; then
+    passed=$((passed + 1))
+    printf '%-12s PASS %6.2f s\n' "$test" "$seconds"
+  else
+    failed=$((failed + 1))
+    printf '%-12s FAIL %6.2f s  %s\n' "$test" "$seconds" "$(grep -m1 'BENCH FAIL' "$build/$test.log")"
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

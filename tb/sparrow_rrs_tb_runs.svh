@@ -1,0 +1,937 @@
+// =============================================================================
+// sparrow_rrs_tb_runs.svh  Runs of the top-level testbench
+// =============================================================================
+
+// -----------------------------------------------------------------------------
+// regs: reset values, access, W1C bits, unmapped addresses
+// -----------------------------------------------------------------------------
+
+task automatic run_regs();
+  logic [31:0] resets [int];
+  logic [31:0] masks [int];
+  logic [31:0] got;
+  timing_t     t;
+  int          timing_values [15];
+  bit          mapped;
+
+  watchdog = 150000;
+  sched_prea_after_reset = 0;
+  power_up(0);
+
+  t = timing_reset();
+  timing_values = '{t.t_rcd, t.t_rp, t.t_ras, t.t_rtp, t.t_wrp, t.t_rrd_s, t.t_rrd_l, t.t_faw,
+                    t.t_ccd_s, t.t_ccd_l, t.t_ccd_l_wr, t.t_wtr_s, t.t_wtr_l, t.t_rtw, t.t_rfc};
+  resets[A_CTRL] = 0;          masks[A_CTRL] = 32'h1;
+  resets[A_THRESHOLD] = 512;   masks[A_THRESHOLD] = 32'h7FFFF;
+  resets[A_EPOCH_REFS] = 8192; masks[A_EPOCH_REFS] = 32'hFFFF;
+  resets[A_UNSWAP_MARGIN] = 1024; masks[A_UNSWAP_MARGIN] = 32'hFFFF;
+  resets[A_HAZARD_CYCLES] = 24;   masks[A_HAZARD_CYCLES] = 32'hFF;
+  resets[A_SEG_WAIT] = 256;    masks[A_SEG_WAIT] = 32'hFFFF;
+  resets[A_WR_LAT] = 17;       masks[A_WR_LAT] = 32'hFF;
+  for (int i = 0; i < 15; i++) begin
+    resets[A_T_RCD + i] = timing_values[i];
+    masks[A_T_RCD + i] = i == 14 ? 32'h7FF : 32'hFF;
+  end
+
+  // reset values
+  reg_expect(A_ID, '1, 32'h5252_5301, "ID");
+  foreach (resets[a])
+    reg_expect(8'(a), '1, resets[a], "reset value");
+  reg_expect(A_STATUS, 32'h3FF, 32'h041, "STATUS after power-up");
+  for (int a = A_SWAPS; a <= A_RIT_ENTRIES; a++)
+    reg_expect(8'(a), '1, 0, "counter reset value");
+  for (int a = A_MISR0; a <= A_MBIST_FAIL; a++)
+    reg_expect(8'(a), '1, 0, "MBIST result reset value");
+
+  // read-write fields
+  foreach (resets[a]) begin
+    reg_write(8'(a), 32'hFFFF_FFFD);
+    reg_expect(8'(a), '1, 32'hFFFF_FFFD & masks[a], "all ones");
+    reg_write(8'(a), 32'h5A5A_A5A4);
+    reg_expect(8'(a), '1, 32'h5A5A_A5A4 & masks[a], "pattern");
+    reg_write(8'(a), resets[a]);
+  end
+
+  // read-only registers ignore writes
+  reg_write(A_ID, 0);
+  reg_expect(A_ID, '1, 32'h5252_5301, "ID after write");
+  for (int a = A_SWAPS; a <= A_RIT_ENTRIES; a++) begin
+    reg_write(8'(a), '1);
+    reg_expect(8'(a), '1, 0, "counter after write");
+  end
+  reg_write(A_MISR0, '1);
+  reg_expect(A_MISR0, '1, 0, "MISR0 after write");
+  reg_write(A_MBIST_FAIL, '1);
+  reg_expect(A_MBIST_FAIL, '1, 0, "MBIST_FAIL after write");
+
+  // W1C: zeros keep, ones clear, RO bits ignore
+  reg_write(A_STATUS, 32'hFFFF_FFBF);
+  reg_expect(A_STATUS, 32'h3FF, 32'h041, "STATUS after writing 1 to all but core_reset_seen");
+  reg_write(A_STATUS, 32'h0000_0040);
+  reg_expect(A_STATUS, 32'h3FF, 32'h001, "STATUS after clearing core_reset_seen");
+
+  // mbist_rejected: one request, then a start
+  push_intent(I_PREA);
+  wait_quiet();
+  reg_write(A_CTRL, 32'h2);
+  cycles(20);
+  reg_expect(A_CTRL, '1, 0, "CTRL after a rejected start");
+  reg_expect(A_STATUS, 32'h3FF, 32'h021, "STATUS after a rejected MBIST start");
+  reg_write(A_STATUS, 32'h0);
+  reg_expect(A_STATUS, 32'h3FF, 32'h021, "STATUS after writing 0");
+  reg_write(A_STATUS, 32'h20);
+  reg_expect(A_STATUS, 32'h3FF, 32'h001, "STATUS after clearing mbist_rejected");
+
+  // unmapped addresses read 0 and change nothing
+  for (int a = 0; a < 256; a++) begin
+    mapped = a <= 8'h08 || (a >= 8'h10 && a <= 8'h1E) || (a >= 8'h20 && a <= 8'h24) || (a >= 8'h30 && a <= 8'h3D);
+    if (mapped)
+      continue;
+    reg_write(8'(a), '1);
+    reg_expect(8'(a), '1, 0, "unmapped address");
+  end
+  foreach (resets[a])
+    reg_expect(8'(a), '1, resets[a], "value after unmapped writes");
+  reg_expect(A_ID, '1, 32'h5252_5301, "ID after unmapped writes");
+  $display("regs: %0d register accesses", reg_accesses);
+endtask
+
+// -----------------------------------------------------------------------------
+// latency: remap latency, same-set tracker updates on consecutive cycles
+// -----------------------------------------------------------------------------
+
+task automatic run_latency();
+  timing_t     t;
+  logic [21:0] rows [$];
+  logic [21:0] picked [$];
+  logic [21:0] row;
+  int          set;
+  longint      copies;
+  bit          pushed;
+
+  watchdog = 120000;
+  power_up();
+  t = timing_short();
+  t.t_rrd_s = 4;
+  t.t_rrd_l = 4;
+  t.t_faw = 16;
+  program_engine(t, 4, 1);
+
+  // isolated requests, nothing waits
+  latency_min = 1000;
+  latency_max = 0;
+  for (int i = 0; i < 12; i++) begin
+    push_intent(I_RD, 5'(i), 17'(100 + i), 16 * i);
+    push_intent(I_IDLE, 0, 0, 0, 12);
+    push_intent(I_PRE, 5'(i));
+    push_intent(I_IDLE, 0, 0, 0, 12);
+  end
+  wait_quiet();
+  if (latency_max > 5)
+    fail($sformatf("remap latency %0d cycles without contention, more than 5", latency_max));
+  $display("latency: isolated requests %0d..%0d cycles", latency_min, latency_max);
+
+  // rows of one tracker set in different banks, ACT on consecutive cycles;
+  // twelve rows share eight ways, so hits, misses and inherited counts mix
+  set = int'($urandom % 1024);
+  tracker_set_rows(set, tracker_model.key, 400, 0, rows);
+  for (int i = 0; i < 12; i++)
+    picked.push_back(rows.pop_front());
+  for (int round = 0; round < 3; round++) begin
+    logic [21:0] burst [$];
+    copies = swaps_seen;
+    pushed = 0;
+    while (!pushed) begin
+      burst.delete();
+      for (int tries = 0; tries < 20 && burst.size() < 4; tries++) begin
+        bit clash;
+        int pick;
+        pick = int'($urandom % picked.size());
+        row = picked[pick];
+        clash = 0;
+        foreach (burst[j])
+          if (burst[j][21:17] == row[21:17])
+            clash = 1;
+        if (!clash)
+          burst.push_back(row);
+      end
+      // the burst ends at the ACT that the model says reaches the threshold
+      for (int j = 0; j < burst.size(); j++)
+        if (tracker_model.would_push(burst[j][21:17], burst[j][16:0])) begin
+          pushed = 1;
+          while (burst.size() > j + 1)
+            void'(burst.pop_back());
+          break;
+        end
+      foreach (burst[j])
+        push_intent(I_ACT, burst[j][21:17], burst[j][16:0]);
+      foreach (burst[j])
+        push_intent(I_PRE, burst[j][21:17]);
+      wait_quiet();
+      if (!pushed && (swaps_seen != copies || copy_running))
+        fail("a copy started before any row reached the threshold");
+    end
+    row = burst[burst.size() - 1];
+    wait_copies(copies + 1);
+    if (copies_seen[copies] != row)
+      fail($sformatf("copy of bank %0d row 0x%05h, the model predicted bank %0d row 0x%05h",
+                     copies_seen[copies][21:17], copies_seen[copies][16:0], row[21:17], row[16:0]));
+    // the swapped row is replaced so that the next copy is a swap, not an unswap
+    foreach (picked[i])
+      if (picked[i] == row) begin
+        picked[i] = rows.pop_front();
+        break;
+      end
+    cycles(300);
+    if (swaps_seen != copies + 1)
+      fail("more copies than threshold crossings");
+  end
+
+  // remap latency of an ACT to a swapped row
+  latency_min = 1000;
+  latency_max = 0;
+  push_intent(I_RD, copies_seen[0][21:17], copies_seen[0][16:0], 0);
+  push_intent(I_IDLE, 0, 0, 0, 12);
+  push_intent(I_PRE, copies_seen[0][21:17]);
+  wait_quiet();
+  if (latency_max > 5)
+    fail($sformatf("remap latency %0d cycles for a swapped row", latency_max));
+endtask
+
+// -----------------------------------------------------------------------------
+// swap: open-page hammer, copy, locks, held requests, commit
+// -----------------------------------------------------------------------------
+
+task automatic run_swap();
+  timing_t     t;
+  logic [16:0] row_a;
+  logic [16:0] row_c;
+  logic [31:0] got;
+  longint      start;
+  longint      copy_start;
+
+  watchdog = 120000;
+  power_up();
+  t = timing_short();
+  program_engine(t, 8, 1);
+  reg_write(A_SEG_WAIT, 64);
+  row_a = 17'h0_1234;
+  row_c = 17'h0_0777;
+
+  // data in A and its neighbours before the swap
+  push_intent(I_WR, 3, row_a, 0, 8);
+  push_intent(I_WR, 3, row_a, 1024, 4);
+  push_intent(I_WR, 3, row_c, 512, 4);
+  hammer(3, row_a, 6);
+  wait_quiet();
+
+  // background traffic on every other bank
+  random_banks = 32'hFFFF_FFF7;
+  random_rows = 64;
+  random_density = 60;
+  sched_mode = MODE_RANDOM;
+
+  // open-page scheduler reaches the threshold and leaves the bank open
+  push_intent(I_ACT, 3, row_a);
+  push_intent(I_RD, 3, row_a, 0, 2);
+  wait_quiet();
+  if (predicted_pushes.size() != 1)
+    fail("model predicts no swap request at the threshold");
+  start = cycle;
+
+  // the claim cannot open a segment while bank 3 is open; after seg_wait an ACT
+  // to bank 3 is held so that the scheduler's PRE closes the bank
+  cycles(150);
+  if (copy_running || swaps_seen != 0)
+    fail("a segment started while the scheduler held bank 3 open");
+  push_intent(I_RD, 3, row_c, 512, 2);
+  while (!copy_running) begin
+    @(posedge clk);
+    if (cycle - start > 5000)
+      fail("copy never started after the bank closed");
+  end
+  copy_start = cycle;
+  if (swap_bank != 3 || swap_row_a != row_a)
+    fail($sformatf("copy of bank %0d row 0x%05h, expected bank 3 row 0x%05h", swap_bank, swap_row_a, row_a));
+
+  // an ACT to the locked row, and requests to the segment's bank
+  push_intent(I_RD, 3, row_a, 0, 4);
+  push_intent(I_RD, 3, row_c, 512, 2);
+  wait_copies(1);
+  wait_quiet();
+  if (!act_forward_cycle.exists({5'd3, row_a}) || act_forward_cycle[{5'd3, row_a}] <= copy_done_cycle)
+    fail("ACT to the locked row left before the commit");
+
+  // reads of moved data, whole rows, through a bank whose row the commit moved
+  push_intent(I_RD, 3, row_a, 0, 128);
+  push_intent(I_RD, 3, swap_row_p, 0, 128);
+  push_intent(I_RD, 3, row_a, 1024, 8);
+  push_intent(I_WR, 3, swap_row_p, 64, 4);
+  push_intent(I_RD, 3, swap_row_p, 64, 4);
+  wait_quiet();
+  sched_mode = MODE_DIRECTED;
+  wait_quiet();
+  wait_engine_idle();
+  reg_expect(A_SWAPS, '1, 1, "SWAPS after one swap");
+  reg_expect(A_RIT_ENTRIES, 32'h3FFF, 2, "RIT entries after one swap");
+  if (!sch_ready)
+    fail("sch_ready low after the swap");
+endtask
+
+// -----------------------------------------------------------------------------
+// workload: the power virus at DDR5-8000 timing
+// -----------------------------------------------------------------------------
+
+task automatic run_workload();
+  logic [21:0] rows [$];
+  int          sets [4];
+  longint      window_start;
+  longint      accepted_start;
+  longint      copies_start;
+  longint      window;
+  int          threshold;
+
+  watchdog = 60000;
+  power_up();
+  threshold = 24;
+  program_engine(timing_reset(), threshold, 1);
+
+  // hot rows: four tracker sets, spread over all banks
+  for (int i = 0; i < 4; i++)
+    sets[i] = int'($urandom % 1024);
+  for (int i = 0; i < 4; i++) begin
+    rows.delete();
+    tracker_set_rows(sets[i], tracker_model.key, 256, 0, rows);
+    foreach (rows[k])
+      if (hot_rows[rows[k][21:17]].size() < 4)
+        hot_rows[rows[k][21:17]].push_back(rows[k][16:0]);
+  end
+
+  if ($value$plusargs("cas=%d", workload_cas_max)) ;
+  if ($value$plusargs("acts=%d", workload_act_window)) ;
+  if ($value$plusargs("gap=%d", workload_gap_nck)) ;
+  sched_mode = MODE_WORKLOAD;
+  cycles(4000);
+  window_start = cycle;
+  accepted_start = sched_sent;
+  copies_start = swaps_seen;
+  window = 20000;
+  cycles(int'(window));
+  $display("workload: %0d requests in %0d cycles, %0d copies, %0d pushes predicted",
+           sched_sent - accepted_start, window, swaps_seen - copies_start, sched_pushes);
+  $display("FIGURE requests_per_kcycle %0d", (sched_sent - accepted_start) * 1000 / window);
+  if (swaps_seen - copies_start < 2)
+    fail("fewer than two swaps in the workload window");
+endtask
+
+// -----------------------------------------------------------------------------
+// capacity: RIT candidate sets filled by chosen aggressors
+// -----------------------------------------------------------------------------
+
+task automatic run_capacity();
+  timing_t     t;
+  logic [21:0] class_rows [$];
+  logic [21:0] side_rows [$];
+  logic [21:0] x;
+  int          count_b [512];
+  int          set_a;
+  int          set_b;
+  int          best;
+  logic [31:0] deferred;
+  logic [31:0] entries;
+  longint      copies;
+  bit          seen_deferral;
+  int          deferred_index;
+
+  watchdog = 190000;
+  power_up();
+  t = timing_short();
+  program_engine(t, 2, 1);
+
+  // rows whose two RIT candidate sets are both set_a and set_b
+  set_a = int'($urandom % 512);
+  for (int i = 0; i < 512; i++) count_b[i] = 0;
+  for (int tag = 0; tag < 8192; tag++) begin
+    x = hash_inv({13'(tag), 9'(set_a)}, RIT_KEY_A);
+    count_b[rit_set_b(x[21:17], x[16:0])]++;
+  end
+  best = 0;
+  for (int i = 1; i < 512; i++)
+    if (count_b[i] > count_b[best]) best = i;
+  set_b = best;
+  for (int tag = 0; tag < 8192; tag++) begin
+    x = hash_inv({13'(tag), 9'(set_a)}, RIT_KEY_A);
+    if (rit_set_b(x[21:17], x[16:0]) == set_b) class_rows.push_back(x);
+    else if (side_rows.size() < 8) side_rows.push_back(x);
+  end
+  $display("capacity: hash A set %0d, hash B set %0d, %0d rows share both", set_a, set_b, class_rows.size());
+  if (class_rows.size() < 18)
+    fail("too few rows share both candidate sets");
+
+  // side rows may take set_a first, so that later swaps need a resident move
+  copies = 0;
+  foreach (side_rows[i]) begin
+    hammer(side_rows[i][21:17], side_rows[i][16:0], 2);
+    wait_quiet();
+    copies++;
+    wait_copies(copies);
+  end
+
+  // then rows with both sets shared, until one is deferred
+  seen_deferral = 0;
+  foreach (class_rows[i]) begin
+    hammer(class_rows[i][21:17], class_rows[i][16:0], 2);
+    wait_quiet();
+    wait_engine_idle();
+    reg_read(A_DEFERRED, deferred);
+    if (deferred != 0) begin
+      seen_deferral = 1;
+      deferred_index = i;
+      $display("capacity: deferral after %0d shared-set aggressors, %0d copies", i + 1, swaps_seen);
+      break;
+    end
+    copies++;
+    wait_copies(copies);
+    reg_read(A_RIT_ENTRIES, entries);
+    if (entries != 2 * copies)
+      fail($sformatf("RIT holds %0d entries after %0d swaps", entries, copies));
+  end
+  if (!seen_deferral)
+    fail("the shared candidate sets never filled");
+  reg_expect(A_STATUS, 32'h80, 32'h80, "swap_deferred after a deferral");
+  reg_write(A_STATUS, 32'h80);
+  reg_expect(A_STATUS, 32'h80, 32'h00, "swap_deferred after W1C");
+  if (swaps_seen != copies)
+    fail("a copy ran for a deferred swap");
+
+  // the deferred row asks again at its next ACT and is deferred again
+  x = class_rows[deferred_index];
+  hammer(x[21:17], x[16:0], 1);
+  wait_quiet();
+  wait_engine_idle();
+  reg_read(A_DEFERRED, deferred);
+  if (deferred < 2)
+    fail("the deferred row's next ACT raised no new request");
+  $display("capacity: %0d deferrals, %0d copies", deferred, swaps_seen);
+endtask
+
+// -----------------------------------------------------------------------------
+// epoch: flip, entropy pull, rekey, walker unswap, sweep
+// -----------------------------------------------------------------------------
+
+task automatic refs(int n);
+  for (int i = 0; i < n; i++)
+    push_intent(I_REF);
+  wait_quiet();
+endtask
+
+task automatic run_epoch();
+  timing_t     t;
+  logic [63:0] key_1;
+  logic [63:0] key_2;
+  logic [21:0] rows [$];
+  logic [21:0] aggressors [2];
+  logic [21:0] sleeper;
+  logic [31:0] got;
+  longint      copies;
+  int          pulls;
+  bit          seen_sweep;
+  bit          busy;
+  int          pushed_at;
+
+  watchdog = 120000;
+  key_1 = 64'h0123_4567_89AB_CDEF;
+  key_2 = 64'hFEDC_BA98_7654_3210;
+  entropy_values = '{key_1, key_2, key_1, 64'h0F0F_F0F0_1234_5678};
+  power_up();
+  if (tracker_model.key != key_1)
+    fail("first pull did not deliver the first key");
+  t = timing_short();
+  program_engine(t, 4, 1);
+  reg_write(A_EPOCH_REFS, 4);
+  reg_write(A_UNSWAP_MARGIN, 2);
+
+  // epoch 1: two swaps, one row left just below the threshold
+  aggressors[0] = {5'd2, 17'h0_2222};
+  aggressors[1] = {5'd9, 17'h1_0999};
+  sleeper = {5'd17, 17'h0_4567};
+  foreach (aggressors[i]) begin
+    push_intent(I_WR, aggressors[i][21:17], aggressors[i][16:0], 32, 4);
+    hammer(aggressors[i][21:17], aggressors[i][16:0], 4);
+  end
+  hammer(sleeper[21:17], sleeper[16:0], 3);
+  wait_quiet();
+  wait_copies(2);
+  wait_engine_idle();
+  reg_expect(A_RIT_ENTRIES, 32'h3FFF, 4, "RIT after two swaps");
+
+  // flip: four REFs, then a fresh pull, the walker restores both pairs
+  pulls = entropy_delivered.size();
+  refs(4);
+  cycles(100);
+  reg_expect(A_EPOCHS, '1, 1, "EPOCHS after epoch_refs REFs");
+  tracker_model.flip(key_2);
+  seen_sweep = 0;
+  for (int i = 0; i < 8; i++) begin
+    status_bit(ST_SWEEP_BUSY, busy);
+    seen_sweep |= busy;
+  end
+  wait_copies(4);
+  wait_engine_idle();
+  cycles(2500);
+  reg_expect(A_STATUS, 32'h302, 32'h000, "sweep, walker and busy after the first flip");
+  reg_expect(A_UNSWAPS, '1, 2, "UNSWAPS after the walker");
+  reg_expect(A_RIT_ENTRIES, 32'h3FFF, 0, "RIT after the walker");
+  if (entropy_delivered.size() < pulls + 1)
+    fail("no entropy pull after the flip");
+  if (!seen_sweep)
+    $display("epoch: sweep ended before STATUS was read");
+
+  // epoch 2: rows of one set under the new key raise a request exactly where
+  // the model says, which holds only if the tracker took the new key
+  tracker_set_rows(int'($urandom % 1024), key_2, 64, 0, rows);
+  copies = swaps_seen;
+  pushed_at = -1;
+  foreach (rows[i]) begin
+    if (tracker_model.would_push(rows[i][21:17], rows[i][16:0])) begin
+      pushed_at = i;
+      hammer(rows[i][21:17], rows[i][16:0], 1);
+      break;
+    end
+    hammer(rows[i][21:17], rows[i][16:0], 1);
+  end
+  wait_quiet();
+  if (pushed_at < 0)
+    fail("model never reached the threshold in one set");
+  wait_copies(copies + 1);
+  if (copies_seen[copies] != rows[pushed_at])
+    fail($sformatf("epoch 2 copy of bank %0d row 0x%05h, expected bank %0d row 0x%05h",
+                   copies_seen[copies][21:17], copies_seen[copies][16:0], rows[pushed_at][21:17],
+                   rows[pushed_at][16:0]));
+  wait_engine_idle();
+
+  // second flip returns the epoch bit and the first key; the sweep must have
+  // cleared the sleeper's count, so one more ACT raises nothing
+  refs(4);
+  cycles(100);
+  reg_expect(A_EPOCHS, '1, 2, "EPOCHS after the second flip");
+  tracker_model.flip(key_1);
+  wait_copies(copies + 2);
+  wait_engine_idle();
+  copies = swaps_seen;
+  hammer(sleeper[21:17], sleeper[16:0], 1);
+  wait_quiet();
+  cycles(2000);
+  if (swaps_seen != copies || copy_running)
+    fail("a count from two epochs ago came back after the epoch bit returned");
+  reg_expect(A_UNSWAPS, '1, 3, "UNSWAPS after the second flip");
+  reg_expect(A_SWAPS, '1, 3, "SWAPS after two epochs");
+endtask
+
+// -----------------------------------------------------------------------------
+// mbist: starts while idle, in mid-traffic, from both sources
+// -----------------------------------------------------------------------------
+
+longint mbist_started = 0;
+
+task automatic mbist_wait_done(string what);
+  longint start;
+  start = cycle;
+  while (!test_mbist_done) begin
+    @(posedge clk);
+    if (sch_ready && cycle - start > 4)
+      fail($sformatf("%s: sch_ready high while MBIST runs", what));
+    if (cycle - start > 4000)
+      fail($sformatf("%s: MBIST not done after 4000 cycles", what));
+  end
+  if (cycle - mbist_started < 2560 || cycle - mbist_started > 2560 + 16 + 80)
+    fail($sformatf("%s: MBIST done %0d cycles after its start", what, cycle - mbist_started));
+  if (test_mbist_fail)
+    fail($sformatf("%s: test_mbist_fail on fault-free macros", what));
+  for (int m = 0; m < 13; m++)
+    reg_expect(A_MISR0 + 8'(m), '1, MISR_GOOD, $sformatf("%s: MISR%0d", what, m));
+  reg_expect(A_MBIST_FAIL, '1, 0, $sformatf("%s: MBIST_FAIL", what));
+  reg_expect(A_STATUS, 32'h03C, 32'h008, $sformatf("%s: STATUS after the test", what));
+  start = cycle;
+  while (!sch_ready) begin
+    @(posedge clk);
+    if (cycle - start > 400)
+      fail($sformatf("%s: sch_ready not back after the clear walk", what));
+  end
+endtask
+
+task automatic pin_start();
+  @(posedge clk);
+  test_mbist <= 1;
+  cycles(6);
+  test_mbist <= 0;
+  cycles(6);
+endtask
+
+task automatic run_mbist();
+  bit running;
+  longint start;
+  watchdog = 60000;
+  sched_prea_after_reset = 0;
+  power_up(0);
+  cycles(40);
+
+  // register start while idle
+  mbist_started = cycle;
+  reg_write(A_CTRL, 32'h2);
+  status_bit(ST_MBIST_RUNNING, running);
+  if (!running || test_mbist_done)
+    fail("MBIST not running after a register start");
+  mbist_wait_done("register start");
+
+  // pin start while idle
+  mbist_started = cycle;
+  pin_start();
+  if (test_mbist_done)
+    fail("test_mbist_done still high after a pin start");
+  mbist_wait_done("pin start");
+
+  // both sources a few cycles apart run one test, without a flag
+  mbist_started = cycle;
+  reg_write(A_CTRL, 32'h2);
+  pin_start();
+  mbist_wait_done("register then pin");
+  mbist_started = cycle;
+  pin_start();
+  cycles(3);
+  reg_write(A_CTRL, 32'h2);
+  mbist_wait_done("pin then register");
+  reg_expect(A_STATUS, 32'h20, 32'h00, "mbist_rejected after starts while running");
+
+  // traffic, then starts are rejected and traffic is untouched
+  program_engine(timing_short(), 6, 1);
+  sched_prea_after_reset = 1;
+  random_rows = 4;
+  random_density = 70;
+  sched_mode = MODE_RANDOM;
+  cycles(500);
+  reg_write(A_CTRL, 32'h3);
+  cycles(100);
+  reg_expect(A_STATUS, 32'h24, 32'h20, "register start in mid-traffic");
+  reg_write(A_STATUS, 32'h20);
+  reg_expect(A_STATUS, 32'h20, 32'h00, "mbist_rejected after W1C");
+  pin_start();
+  cycles(100);
+  reg_expect(A_STATUS, 32'h24, 32'h20, "pin start in mid-traffic");
+  reg_write(A_STATUS, 32'h20);
+
+  // during a copy
+  start = cycle;
+  while (!copy_running) begin
+    @(posedge clk);
+    if (cycle - start > 20000)
+      fail("no copy started in random traffic");
+  end
+  pin_start();
+  reg_write(A_CTRL, 32'h3);
+  cycles(50);
+  reg_expect(A_STATUS, 32'h24, 32'h20, "starts during a copy");
+  if (!test_mbist_done)
+    fail("test_mbist_done fell on a rejected start");
+  cycles(3000);
+endtask
+
+// -----------------------------------------------------------------------------
+// reset_core: rst_n alone in mid-traffic and during a copy
+// -----------------------------------------------------------------------------
+
+task automatic restart_traffic(int threshold);
+  program_engine(timing_short(), threshold, 1);
+  random_rows = 4;
+  random_density = 80;
+  sched_mode = MODE_RANDOM;
+endtask
+
+task automatic run_reset_core();
+  logic [31:0] value;
+  longint      acked;
+  longint      start;
+  bit          reg_done;
+
+  watchdog = 190000;
+  power_up();
+  restart_traffic(6);
+
+  for (int round = 0; round < 4; round++) begin
+    cycles(300 + int'($urandom % 200));
+    start = cycle;
+    // rounds 1 to 3 wait for a copy in a chosen phase
+    // round 1 reads in segment 1, round 2 writes in segment 2, round 3 has
+    // a write beat on the PHY in segment 3
+    if (round > 0)
+      while (!(copy_running && segment_open && segment_index == round - 1
+               && (round == 1 || engine_next_cas == CMD_WR) && (round != 3 || phy_wr_valid))) begin
+        @(posedge clk);
+        if (cycle - start > 40000)
+          fail("no copy reached the wanted phase");
+      end
+    $display("reset_core: rst_n asserted in cycle %0d, copy %0d, segment %0d", cycle, copy_running,
+             segment_index + 1);
+    core_reset_assert();
+
+    // a register access during the reset completes only after it
+    reg_done = 0;
+    reg_bounds = 0;
+    fork
+      begin
+        reg_read(A_THRESHOLD, value);
+        acked = cycle;
+        reg_done = 1;
+      end
+    join_none
+    cycles(20 + int'($urandom % 10));
+    if (reg_done)
+      fail("register access acknowledged during the core reset");
+    core_reset_release();
+    wait_core_ready();
+    while (!reg_done) @(posedge clk);
+    reg_bounds = 1;
+    if (acked < release_cycle)
+      fail("register access acknowledged before rst_n was released");
+    if (value != 512)
+      fail($sformatf("THRESHOLD read 0x%0h across the core reset, expected its reset value", value));
+    cycles(4);
+    if (sched_sent == 0 || last_accept_cycle > ready_cycle + 1)
+      fail($sformatf("request offered through the reset accepted in cycle %0d, ready from cycle %0d",
+                     last_accept_cycle, ready_cycle));
+    reg_expect(A_STATUS, 32'h40, 32'h40, "core_reset_seen after a core reset");
+    reg_write(A_STATUS, 32'h40);
+    reg_expect(A_STATUS, 32'h40, 32'h00, "core_reset_seen after W1C");
+    wait_quiet();
+    restart_traffic(6);
+  end
+  cycles(3000);
+endtask
+
+// -----------------------------------------------------------------------------
+// reset_reg: rst_reg_n alone in each cycle of a transfer and of a pull
+// -----------------------------------------------------------------------------
+
+task automatic reg_reset_pulse();
+  #1.3;
+  rst_reg_n = 0;
+  repeat (8) @(posedge clk_reg);
+  #1.1;
+  rst_reg_n = 1;
+endtask
+
+task automatic run_reset_reg();
+  logic [31:0] value;
+  bit          done;
+  longint      epochs;
+  int          pulls;
+
+  watchdog = 190000;
+  power_up();
+  restart_traffic(512);
+  random_rows = 64;
+  reg_write(A_SEG_WAIT, 100);
+
+  // each cycle of a register write
+  for (int k = 0; k < 18; k++) begin
+    done = 0;
+    fork
+      begin
+        reg_bounds = 0;
+        reg_write(A_THRESHOLD, 400 + k);
+        done = 1;
+      end
+    join_none
+    repeat (k) @(posedge clk_reg);
+    reg_reset_pulse();
+    while (!done) @(posedge clk_reg);
+    reg_bounds = 1;
+    // an access in the first cycle after the release completes within bounds
+    reg_reset_pulse();
+    reg_bound_slack = 4;
+    reg_expect(A_THRESHOLD, '1, 400 + k, "THRESHOLD after a register reset in its write");
+    reg_bound_slack = 0;
+    reg_expect(A_STATUS, 32'h40, 32'h00, "core_reset_seen cleared by the register reset");
+    reg_expect(A_SEG_WAIT, '1, 100, "SEG_WAIT kept through the register reset");
+  end
+
+  // each cycle of an entropy pull; a pull follows every flip
+  entropy_delay = 3;
+  reg_write(A_EPOCH_REFS, 1);
+  epochs = 0;
+  for (int k = 0; k < 10; k++) begin
+    pulls = entropy_delivered.size();
+    sched_mode = MODE_DIRECTED;
+    wait_quiet();
+    push_intent(I_REF);
+    while (!reg_ent_req) begin
+      @(posedge clk_reg);
+      if (intents.size() == 0 && cycle - last_accept_cycle > 3000)
+        fail("no entropy pull after a flip");
+    end
+    repeat (k) @(posedge clk_reg);
+    reg_reset_pulse();
+    repeat (40) @(posedge clk_reg);
+    if (reg_ent_req || entropy_delivered.size() <= pulls)
+      fail($sformatf("entropy pull not completed after a register reset %0d cycles into it", k));
+    reg_read(A_EPOCHS, value);
+    if (value <= epochs)
+      fail("no flip");
+    epochs = value;
+    sched_mode = MODE_RANDOM;
+    cycles(200);
+  end
+  cycles(1000);
+endtask
+
+// -----------------------------------------------------------------------------
+// resets_min: both resets at their minimum length, alone and together
+// -----------------------------------------------------------------------------
+
+task automatic run_resets_min();
+  int kind;
+  bit core;
+  bit regs;
+
+  watchdog = 190000;
+  power_up();
+  restart_traffic(6);
+  for (int round = 0; round < 6; round++) begin
+    cycles(200 + int'($urandom % 3000));
+    kind = round % 3;
+    core = kind != 1;
+    regs = kind != 0;
+    $display("resets_min: round %0d, core %0d, register %0d, cycle %0d", round, core, regs, cycle);
+    fork
+      if (core) begin
+        core_reset_assert();
+        repeat (16) @(posedge clk);
+        #(clk_period_ns * 0.35);
+        rst_n = 1;
+        release_cycle = cycle;
+      end
+      if (regs) begin
+        repeat (int'($urandom % 3)) @(posedge clk_reg);
+        #0.7;
+        rst_reg_n = 0;
+        repeat (8) @(posedge clk_reg);
+        #0.8;
+        rst_reg_n = 1;
+      end
+    join
+    if (core) begin
+      wait_core_ready();
+      wait_quiet();
+      reg_write(A_STATUS, 32'h40);
+      restart_traffic(6);
+    end else begin
+      reg_expect(A_ID, '1, 32'h5252_5301, "ID after a register reset");
+      reg_expect(A_THRESHOLD, '1, 6, "THRESHOLD kept through a register reset");
+    end
+  end
+  cycles(2000);
+endtask
+
+// -----------------------------------------------------------------------------
+// timing: forwarded commands at minimum spacing around engine commands
+// -----------------------------------------------------------------------------
+
+task automatic run_timing();
+  longint seen_wr;
+  int     probes;
+  longint start;
+
+  watchdog = 190000;
+  power_up();
+  program_engine(timing_reset(), 4, 1);
+
+  // bank 20 and bank 2 kept open for probe RDs, the rest under random traffic
+  push_intent(I_ACT, 20, 17'h0_0100);
+  push_intent(I_ACT, 2, 17'h0_0200);
+  wait_quiet();
+  random_banks = 32'hFFEF_FFFB;
+  random_rows = 3;
+  random_density = 60;
+  random_write_pct = 5;
+  sched_mode = MODE_RANDOM;
+
+  probes = 0;
+  seen_wr = 0;
+  start = cycle;
+  while (probes < 24) begin
+    @(posedge clk);
+    if (cycle - start > 150000)
+      fail("too few engine WRs seen for the probes");
+    if (phy_cmd1_valid && phy_cmd1[3:0] == CMD_WR && cycle > seen_wr + 30) begin
+      seen_wr = cycle;
+      // RD one cycle after an engine WR, other and same bank group in turn
+      intents.push_front(intent(I_RD, probes % 2 ? 2 : 20, probes % 2 ? 17'h0_0200 : 17'h0_0100,
+                                16 * probes));
+      probes++;
+    end
+  end
+  wait_copies(1);
+  sched_mode = MODE_DIRECTED;
+endtask
+
+// -----------------------------------------------------------------------------
+// stall: one swap in bank 3, traffic to all banks, longest sch_ready low
+// -----------------------------------------------------------------------------
+
+longint ready_low_start = -1;
+longint ready_low_longest = 0;
+bit     stall_watch = 0;
+
+always @(posedge clk) begin
+  if (stall_watch && rst_n) begin
+    if (!sch_ready && ready_low_start < 0)
+      ready_low_start = cycle;
+    if (sch_ready && ready_low_start >= 0) begin
+      if (cycle - ready_low_start > ready_low_longest)
+        ready_low_longest = cycle - ready_low_start;
+      ready_low_start = -1;
+    end
+  end
+end
+
+task automatic run_stall();
+  timing_t t;
+  int      s_r;
+  int      s_rw;
+  int      s_w;
+  int      bound;
+  logic [16:0] row_a;
+
+  watchdog = 60000;
+  power_up();
+  t = timing_reset();
+  program_engine(t, 6, 1);
+  row_a = 17'h0_0303;
+
+  s_r = ceil4(t.t_rcd) + 63 * ceil4(t.t_ccd_l) + ceil4(t.t_rtp) + ceil4(t.t_rp);
+  s_rw = ceil4(t.t_rcd) + 63 * ceil4(t.t_ccd_l) + (ceil4(t.t_rtw) > cfg_hazard_cycles ? ceil4(t.t_rtw)
+         : cfg_hazard_cycles) + 63 * ceil4(t.t_ccd_l_wr) + ceil4(t.t_wrp) + ceil4(t.t_rp);
+  s_w = ceil4(t.t_rcd) + 63 * ceil4(t.t_ccd_l_wr) + ceil4(t.t_wrp) + ceil4(t.t_rp);
+  // a whole swap, segment starts and release, and the drain of bank 3
+  bound = 2 * (s_r + s_rw + s_w) + 64 + ceil4(t.t_ras) + ceil4(t.t_wrp) + ceil4(t.t_rp);
+  $display("stall: bound %0d cycles (whole swap %0d)", bound, 2 * (s_r + s_rw + s_w));
+
+  hammer(3, row_a, 5);
+  wait_quiet();
+  stall_watch = 1;
+  random_rows = 64;
+  random_density = 90;
+  random_write_pct = 20;
+  sched_mode = MODE_RANDOM;
+  push_intent(I_ACT, 3, row_a);
+  push_intent(I_PRE, 3);
+  while (!copy_running) @(posedge clk);
+  // an ACT to the locked row holds the input for the rest of the swap
+  push_intent(I_RD, 3, row_a, 0, 2);
+  wait_copies(1, 20000);
+  cycles(500);
+  stall_watch = 0;
+  $display("stall: longest sch_ready low %0d cycles", ready_low_longest);
+  if (ready_low_longest > bound)
+    fail($sformatf("sch_ready low for %0d cycles, more than the specification's %0d", ready_low_longest, bound));
+endtask
