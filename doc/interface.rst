@@ -499,8 +499,8 @@ read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then drops
 again only after it has seen ``reg_ack`` low. Each handshake performs its
 access once in the ``clk`` domain.
 
-``reg_ack`` rises 4 to 8 ``clk_reg`` cycles after the first edge at which
-``reg_req`` is sampled high, and falls 3 to 6 ``clk_reg`` cycles after the
+``reg_ack`` rises 3 to 8 ``clk_reg`` cycles after the first edge at which
+``reg_req`` is sampled high, and falls 2 to 6 ``clk_reg`` cycles after the
 first edge at which ``reg_req`` is sampled low, while the core is running.
 The count depends on the phase of the two clocks, so a testbench must not
 assume a fixed value. During a core reset an access is held unacknowledged

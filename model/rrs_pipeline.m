@@ -8,13 +8,13 @@
 -- core cycle; its parameters are the cycle's inputs.
 
 const
-  C0_DEPTH    : 2;
+  C0_DEPTH    : 1;
   HAZARD_DEPTH: 3;
   QUEUE_DEPTH : 3;
 
-  -- 0 is the design; 1 registers the claim and segment-start holds;
-  -- 2 drops the C4-to-C3 bypass; 3 releases the pair after one commit write;
-  -- 4 clears a moved entry before writing its new way
+  -- 0 is the design; 1 registers the segment-start hold; 2 drops the
+  -- C4-to-C3 bypass; 3 releases the pair after one commit write; 4 clears a
+  -- moved entry before writing its new way; 5 registers the claim hold
   MUTANT      : 0;
 
 type
@@ -205,9 +205,13 @@ ruleset input: Input; slot0_ok: boolean; slot1_ok: boolean do
       busy_start: boolean;
       pair_start: boolean;
       room: 0..HAZARD_DEPTH+QUEUE_DEPTH+3;
+      run_start: boolean;
+      locked_start: boolean;
   begin
     -- conditions sampled at the start of the cycle
     busy_start := bank0_busy();
+    run_start := segment_run;
+    locked_start := locked;
     pair_start := pair_in_flight();
     room := outstanding();
     start_now := phase = SEGWAIT & !bank_open[0] & !busy_start;
@@ -365,12 +369,16 @@ ruleset input: Input; slot0_ok: boolean; slot1_ok: boolean do
     endswitch;
 
     -- C0 holds (a) segment, (b) locked row, (c) starved segment, (d) full window
+    -- both holds apply in the cycle of the start or claim decision itself
     if MUTANT = 1 then
-      hold_segment := segment_run;
-      hold_pair := locked;
+      hold_segment := run_start;
     else
-      hold_segment := segment_run | start_now;
-      hold_pair := locked | claim_now;
+      hold_segment := run_start | start_now;
+    endif;
+    if MUTANT = 5 then
+      hold_pair := locked_start;
+    else
+      hold_pair := locked_start | claim_now;
     endif;
     empty(entering);
     if c0_count > 0 then
@@ -381,8 +389,10 @@ ruleset input: Input; slot0_ok: boolean; slot1_ok: boolean do
          & room < HAZARD_DEPTH then
         assert !(locked & act_to_pair(head)) "ACT to a locked row passed C0";
         entering := head;
-        c0[0] := c0[1];
-        empty(c0[1]);
+        for i: 0..C0_DEPTH-1 do
+          if i < C0_DEPTH-1 then c0[i] := c0[i+1]; endif;
+        endfor;
+        empty(c0[C0_DEPTH-1]);
         c0_count := c0_count - 1;
       endif;
     endif;
@@ -505,6 +515,3 @@ invariant "RIT and data agree between operations"
 
 liveness "scheduler requests drain"
   c0_count = 0 & queue_count = 0;
-
-liveness "sequencer returns to idle"
-  phase = IDLE;

@@ -68,5 +68,6 @@ check rrs_pipeline 1 stuttering "scheduler command to the bank during a copy seg
 check rrs_pipeline 2 stuttering "CAS to the wrong physical row"
 check rrs_pipeline 3 stuttering "stale translation"
 check rrs_pipeline 4 stuttering "stale translation"
+check rrs_pipeline 5 stuttering "ACT to a locked row passed C0"
 
 exit $status

@@ -99,6 +99,8 @@ module rrs_epoch (
             end
             if (rekey) begin
                 epoch_bit <= ~epoch_bit;
+            end
+            if (flip) begin
                 epoch_count <= epoch_count + 32'd1;
             end
         end
@@ -136,7 +138,7 @@ module rrs_epoch (
             walker_urgent <= 1'b0;
         end else begin
             refs_left <= refs_remaining;
-            walker_urgent <= (refs_remaining < cfg_unswap_margin);
+            walker_urgent <= (refs_left < cfg_unswap_margin);
         end
     end
 

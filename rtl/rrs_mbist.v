@@ -43,6 +43,7 @@ module rrs_mbist (
     reg       check_read;
     reg       check_expect;
     reg       compare_read;
+    reg       seeding;
 
     wire start_request;
     wire start;
@@ -126,6 +127,18 @@ module rrs_mbist (
         end
     end
 
+    // Signature seeding through the first element, from a register because
+    // it reaches every signature flop
+    always @(posedge clk) begin
+        if (rst) begin
+            seeding <= 1'b0;
+        end else if (start) begin
+            seeding <= 1'b1;
+        end else if (running && step_address && element_last_address) begin
+            seeding <= 1'b0;
+        end
+    end
+
     // Each element starts with its read, except the first, which only writes.
     // The data bit of a read is the expected value.
     always @(posedge clk) begin
@@ -172,13 +185,11 @@ module rrs_mbist (
 
     wire [2367:0] read_data;
     wire          gate_enable;
-    wire          seeding;
 
     assign read_data = {buf_rdata, rit_rdata, trk_rdata};
 
     // The gated groups also run during reset so that the results clear
     assign gate_enable = active | rst;
-    assign seeding = running & (element == 3'd0);
 
     genvar m;
     generate

@@ -96,6 +96,7 @@ module rrs_tracker (
     reg  [11:0]  prep_tag;
     reg  [21:0]  prep_row;
     reg          prep_fwd_hit;
+    reg          prep_take_write;
     reg  [255:0] prep_fwd_word;
     reg  [255:0] prep_read_word;
 
@@ -253,9 +254,9 @@ module rrs_tracker (
             if (read_needed && read_decode[m] && overflow[m]) begin
                 read_cancel = 1'b1;
             end
-            retire[m] = running & ~read_issue[m] & (queue_valid[2 * m] | queue_valid[2 * m + 1]);
+            retire[m] = (running & ~read_issue[m] & (queue_valid[2 * m] | queue_valid[2 * m + 1])) | overflow[m];
             retire_high[m] = ~queue_valid[2 * m];
-            alloc_high[m] = queue_valid[2 * m] & ~(retire[m] & ~retire_high[m]);
+            alloc_high[m] = queue_valid[2 * m] & ~queue_valid[2 * m + 1];
             dequeue[2 * m] = retire[m] & ~retire_high[m];
             dequeue[2 * m + 1] = retire[m] & retire_high[m];
             if (write_merge[m]) begin
@@ -436,6 +437,7 @@ module rrs_tracker (
         prep_tag <= data_tag;
         prep_row <= data_row;
         prep_fwd_hit <= data_fwd_hit | data_match_write;
+        prep_take_write <= update_valid & (update_set == data_set);
         if (data_match_write) begin
             prep_fwd_word <= write_word;
         end else begin
@@ -448,14 +450,14 @@ module rrs_tracker (
     // Prepare stage
     // ------------------------------------------------------------------------
 
-    wire         prep_match_write;
     wire [255:0] prep_source;
     reg  [255:0] prep_word;
     reg  [63:0]  prep_below;
     reg  [7:0]   prep_hit;
 
-    assign prep_match_write = write_valid & (write_set == prep_set);
-    assign prep_source = prep_match_write ? write_word : (prep_fwd_hit ? prep_fwd_word : prep_read_word);
+    // The operation now in the write stage was in the update stage one
+    // cycle ago, so the match was taken in the data stage.
+    assign prep_source = prep_take_write ? write_word : (prep_fwd_hit ? prep_fwd_word : prep_read_word);
 
     // ways of another epoch cleared, tags compared
     always @(*) begin : prep_clean

@@ -57,6 +57,8 @@ module rrs_window #(
 
     localparam integer DEPTH = HAZARD_DEPTH;
     localparam integer GROUPS = (HAZARD_DEPTH + 3) / 4;
+    localparam [5:0]   LAST_SLOT = HAZARD_DEPTH - 1;
+    localparam [6:0]   LIMIT = HAZARD_DEPTH;
 
     // -- Request fields ------------------------------------------------------
 
@@ -119,7 +121,7 @@ module rrs_window #(
     function [5:0] next_slot;
         input [5:0] slot;
         begin
-            if (slot == DEPTH - 1)
+            if (slot == LAST_SLOT)
                 next_slot = 6'd0;
             else
                 next_slot = slot + 6'd1;
@@ -199,39 +201,55 @@ module rrs_window #(
     // Issue queue
     // -------------------------------------------------------------------------
 
-    // The head register is C4. Requests behind it wait in a ring of DEPTH
-    // entries. The outstanding limit keeps the ring from overflowing, since
-    // every request in it is outstanding.
+    // Every C3 output is written to a ring of DEPTH entries, and the oldest
+    // one is C4. The outstanding limit keeps the ring from overflowing. The
+    // issue decision arrives late in the cycle, so it only steers the C4
+    // command and bank copy that the checker reads. The read pointer and
+    // the count take it one cycle later from C5.
+    reg  [5:0]          ring_write;
+    reg  [DEPTH-1:0]    ring_base;
+    reg  [6:0]          ring_base_count;
+    reg  [DEPTH-1:0]    ring_valid;
+    reg  [DEPTH-1:0]    c5_slot;
     reg                 head_valid;
-    reg  [79:0]         head;
-    reg  [DEPTH-1:0]    store_valid;
-    reg  [5:0]          store_write;
-    reg  [5:0]          store_read;
-    reg  [6:0]          queue_count;
-    wire [80*DEPTH-1:0] store_flat;
+    reg  [3:0]          head_cmd;
+    reg  [4:0]          head_bank;
+    reg                 c5_valid;
+    reg  [79:0]         c5;
+    wire [80*DEPTH-1:0] ring_flat;
 
-    wire        s0_issue;
     wire        s0_ok;
-    wire        store_empty = ~(|store_valid);
-    wire [79:0] store_out = store_flat[80*store_read +: 80];
+    wire        s0_issue = s0_ok;
+    wire [6:0]  ring_count = ring_base_count - {6'd0, c5_valid};
+    wire        have_one = ring_count != 7'd0;
+    wire        have_two = ring_count > 7'd1;
 
-    // Only the pointer and valid updates wait for the issue decision. Each
-    // C3 output is written to the ring slot at store_write in any case, and
-    // the slot counts only when the request did not go straight to C4.
-    wire head_free = ~head_valid | s0_issue;
-    wire take_store = head_free & ~store_empty;
-    wire take_new = head_free & store_empty & c3_valid;
-    wire push = c3_valid & ~take_new;
+    // The read pointers are one-hot, so that reading the ring is an AND-OR
+    // and no pointer bit drives the whole ring.
+    wire [DEPTH-1:0] ring_read = c5_valid ? {ring_base[DEPTH-2:0], ring_base[DEPTH-1]} : ring_base;
+    wire [DEPTH-1:0] ring_second = {ring_read[DEPTH-2:0], ring_read[DEPTH-1]};
+    reg  [79:0]      ring_head;
+    reg  [8:0]       ring_next;
+    integer          j;
+
+    always @(*) begin
+        ring_head = 80'd0;
+        ring_next = 9'd0;
+        for (j = 0; j < DEPTH; j = j + 1) begin
+            ring_head = ring_head | ({80{ring_read[j]}} & ring_flat[80*j +: 80]);
+            ring_next = ring_next | ({9{ring_second[j]}} & ring_flat[80*j +: 9]);
+        end
+    end
 
     genvar i;
     generate
-        for (i = 0; i < DEPTH; i = i + 1) begin : g_store
+        for (i = 0; i < DEPTH; i = i + 1) begin : g_ring
             wire        entry_clk;
             reg  [79:0] entry;
 
             rrs_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (c3_valid & (store_write == i)),
+                .enable      (c3_valid & (ring_write == i)),
                 .test_enable (test_se),
                 .gclk        (entry_clk)
             );
@@ -240,39 +258,52 @@ module rrs_window #(
                 entry <= c3_out;
             end
 
-            assign store_flat[80*i+79:80*i] = entry;
+            assign ring_flat[80*i+79:80*i] = entry;
         end
     endgenerate
 
+    // -- C4 candidate --------------------------------------------------------
+
+    // both outcomes are formed from registers ahead of the issue decision
+    wire [3:0] stay_cmd = have_one ? head_cmd : c3_cmd;
+    wire [4:0] stay_bank = have_one ? head_bank : c3_bank;
+    wire       stay_valid = have_one | c3_valid;
+    wire [3:0] move_cmd = have_two ? ring_next[3:0] : c3_cmd;
+    wire [4:0] move_bank = have_two ? {ring_next[6:4], ring_next[8:7]} : c3_bank;
+    wire       move_valid = have_two | c3_valid;
+
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             head_valid <= 1'b0;
-            store_valid <= {DEPTH{1'b0}};
-            store_write <= 6'd0;
-            store_read <= 6'd0;
-        end else begin
-            head_valid <= (head_valid & ~s0_issue) | ~store_empty | c3_valid;
-            if (push)
-                store_write <= next_slot(store_write);
-            if (take_store)
-                store_read <= next_slot(store_read);
-            store_valid <= (store_valid & ~({{(DEPTH-1){1'b0}}, take_store} << store_read)) | ({{(DEPTH-1){1'b0}}, push} << store_write);
-        end
+        else
+            head_valid <= s0_issue ? move_valid : stay_valid;
     end
 
     always @(posedge clk) begin
-        if (head_free)
-            head <= store_empty ? c3_out : store_out;
+        head_cmd <= s0_issue ? move_cmd : stay_cmd;
+        head_bank <= s0_issue ? move_bank : stay_bank;
+    end
+
+    // -- Ring pointers -------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ring_write <= 6'd0;
+            ring_base <= {{(DEPTH-1){1'b0}}, 1'b1};
+            ring_base_count <= 7'd0;
+            ring_valid <= {DEPTH{1'b0}};
+        end else begin
+            if (c3_valid)
+                ring_write <= next_slot(ring_write);
+            ring_base <= ring_read;
+            ring_base_count <= ring_count + {6'd0, c3_valid};
+            ring_valid <= (ring_valid & ~(c5_slot & {DEPTH{c5_valid}})) | ({{(DEPTH-1){1'b0}}, c3_valid} << ring_write);
+        end
     end
 
     // -------------------------------------------------------------------------
     // Slot 0
     // -------------------------------------------------------------------------
-
-    wire [3:0] head_cmd = head[3:0];
-    wire [4:0] head_bank = bank_of(head);
-
-    assign s0_issue = s0_ok;
 
     rrs_timing u_timing (
         .clk            (clk),
@@ -308,9 +339,8 @@ module rrs_window #(
 
     // -- C5 output register --------------------------------------------------
 
-    reg         c5_valid;
-    reg  [79:0] c5;
-
+    // C5 takes the ring head in every cycle, and c5_valid says whether it
+    // was issued.
     always @(posedge clk) begin
         if (rst)
             c5_valid <= 1'b0;
@@ -319,8 +349,9 @@ module rrs_window #(
     end
 
     always @(posedge clk) begin
-        if (head_valid)
-            c5 <= head;
+        c5_slot <= ring_read;
+        if (have_one)
+            c5 <= ring_head;
     end
 
     assign phy_cmd0_valid = c5_valid & rst_async_n;
@@ -395,21 +426,14 @@ module rrs_window #(
     // Outstanding count
     // -------------------------------------------------------------------------
 
-    // queue_count covers C4, the ring and C5, and takes the issue from C5
-    // one cycle late, so an ACT or PRE counts for one cycle after it was
-    // shown. The late decrement keeps the issue decision out of the count.
-    always @(posedge clk) begin
-        if (rst)
-            queue_count <= 7'd0;
-        else
-            queue_count <= queue_count + {6'd0, c3_valid} - {6'd0, c5_valid & ~is_cas(c5_cmd)} - {6'd0, c5_cas};
-    end
-
+    // ring_base_count still holds the request shown in C5 this cycle, so an
+    // ACT or PRE counts one cycle longer than it is outstanding. A RD or WR
+    // moves from the ring count to the hazard count at the same edge.
     wire [6:0] in_stages = {6'd0, c1_valid} + {6'd0, c2_valid} + {6'd0, c3_valid};
-    wire [6:0] total = in_stages + queue_count + hazard_count;
+    wire [6:0] total = in_stages + ring_base_count + hazard_count;
 
     assign outstanding = total[5:0];
-    assign full = total >= DEPTH;
+    assign full = total >= LIMIT;
 
     // -------------------------------------------------------------------------
     // Bank and pair checks
@@ -424,12 +448,12 @@ module rrs_window #(
     integer    k;
 
     always @(*) begin
-        busy_now = busy_banks(c1_valid, c1_req[3:0], bank_of(c1_req)) | busy_banks(c2_valid, c2_req[3:0], bank_of(c2_req)) | busy_banks(c3_valid, c3_cmd, c3_bank) | busy_banks(head_valid, head_cmd, head_bank) | busy_banks(c5_cas, c5_cmd, c5_bank);
-        pair_now = hits_pair(c1_valid, c1_req[3:0], bank_of(c1_req), c1_req[25:9], 1'b0, lock_bank, lock_row_a, lock_row_b) | hits_pair(c2_valid, c2_req[3:0], bank_of(c2_req), c2_req[25:9], 1'b0, lock_bank, lock_row_a, lock_row_b) | hits_pair(c3_valid, c3_cmd, c3_bank, c3_logical, 1'b0, lock_bank, lock_row_a, lock_row_b) | hits_pair(head_valid, head_cmd, head_bank, head[25:9], 1'b1, lock_bank, lock_row_a, lock_row_b) | hits_pair(c5_cas, c5_cmd, c5_bank, c5_row, 1'b1, lock_bank, lock_row_a, lock_row_b);
+        busy_now = busy_banks(c1_valid, c1_req[3:0], bank_of(c1_req)) | busy_banks(c2_valid, c2_req[3:0], bank_of(c2_req)) | busy_banks(c3_valid, c3_cmd, c3_bank) | busy_banks(c5_cas, c5_cmd, c5_bank);
+        pair_now = hits_pair(c1_valid, c1_req[3:0], bank_of(c1_req), c1_req[25:9], 1'b0, lock_bank, lock_row_a, lock_row_b) | hits_pair(c2_valid, c2_req[3:0], bank_of(c2_req), c2_req[25:9], 1'b0, lock_bank, lock_row_a, lock_row_b) | hits_pair(c3_valid, c3_cmd, c3_bank, c3_logical, 1'b0, lock_bank, lock_row_a, lock_row_b) | hits_pair(c5_cas, c5_cmd, c5_bank, c5_row, 1'b1, lock_bank, lock_row_a, lock_row_b);
         for (k = 0; k < DEPTH; k = k + 1) begin
-            busy_now = busy_now | busy_banks(store_valid[k], store_flat[80*k +: 4], bank_of(store_flat[80*k +: 80]));
+            busy_now = busy_now | busy_banks(ring_valid[k], ring_flat[80*k +: 4], bank_of(ring_flat[80*k +: 80]));
             busy_now = busy_now | busy_banks(hazard_valid[k], CMD_RD, hazard_flat[31*k+30 -: 5]);
-            pair_now = pair_now | hits_pair(store_valid[k], store_flat[80*k +: 4], bank_of(store_flat[80*k +: 80]), store_flat[80*k+9 +: 17], 1'b1, lock_bank, lock_row_a, lock_row_b);
+            pair_now = pair_now | hits_pair(ring_valid[k], ring_flat[80*k +: 4], bank_of(ring_flat[80*k +: 80]), ring_flat[80*k+9 +: 17], 1'b1, lock_bank, lock_row_a, lock_row_b);
             pair_now = pair_now | hits_pair(hazard_valid[k], CMD_RD, hazard_flat[31*k+30 -: 5], hazard_flat[31*k+9 +: 17], 1'b1, lock_bank, lock_row_a, lock_row_b);
         end
     end

@@ -192,8 +192,8 @@ module sparrow_rrs_tb;
       if (waited > 20000)
         fail($sformatf("register access 0x%02h never acknowledged", addr));
     end while (!reg_ack);
-    if (reg_bounds && rst_n && (waited < 6 || waited > 10 + reg_bound_slack))
-      fail($sformatf("reg_ack rose %0d clk_reg edges after the request, outside 4 to 8 cycles", waited - 2));
+    if (reg_bounds && rst_n && (waited < 5 || waited > 10 + reg_bound_slack))
+      fail($sformatf("reg_ack rose %0d clk_reg edges after the request, outside 3 to 8 cycles", waited - 2));
     rdata = reg_rdata;
     reg_req <= 0;
     waited = 0;
@@ -203,8 +203,8 @@ module sparrow_rrs_tb;
       if (waited > 20000)
         fail($sformatf("reg_ack of access 0x%02h never fell", addr));
     end while (reg_ack);
-    if (reg_bounds && rst_n && (waited < 5 || waited > 8))
-      fail($sformatf("reg_ack fell %0d clk_reg edges after the request fell, outside 3 to 6 cycles", waited - 2));
+    if (reg_bounds && rst_n && (waited < 4 || waited > 8))
+      fail($sformatf("reg_ack fell %0d clk_reg edges after the request fell, outside 2 to 6 cycles", waited - 2));
     reg_accesses++;
   endtask
 

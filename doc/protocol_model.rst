@@ -1,0 +1,218 @@
+==============================
+Swap Protocol Models
+==============================
+
+1 Models
+========
+
+The swap, claim and remap protocol is checked by two Murphi models under
+``model/``, run by ``model/run.sh`` (``make model``) with rumur, each verifier
+built with ``gcc -O2 -mcx16`` and run on 4 threads. The models are written at
+the smallest size at which requests collide. Each model carries a ``MUTANT``
+constant, and ``run.sh`` also builds every mutant and requires it to fail with
+its own message, so that each check is seen to fail on a bad design.
+
+1.1 Message model
+-----------------
+
+``rrs_messages.m`` covers one bank of three rows with one swap or unswap in
+flight. The scheduler sends ACT, RD, WR, PRE and REF from its own view of the
+bank. The request path is a 2-entry C0 and a 2-entry window (C1 to C4 and the
+issue queue), with holds (a) to (d) and the bank table. The tracker raises a
+swap request for row 0. The sequencer draws a partner, reserves two ways in a
+RIT of four 1-way sets that also holds two entries of other banks (so a
+resident move is needed for some pairs), claims, runs the six copy segments
+with slot-1 ACT, RD, WR and PRE, takes read data as a message, and commits. An
+aggressor that is already remapped is unswapped first. A REF may end the
+epoch once the walker has restored the old entries, and the walker unswaps an
+old pair whenever the sequencer is idle. A half row holds its owner row and a
+write version, so a lost write or a misplaced half is seen by the next read.
+
+Any command that the DRAM bank or the sequencer does not expect in its state
+is an error. The model checks the following:
+
+- ownership: no scheduler command reaches the bank during a segment, and no
+  ACT to a locked row passes C0;
+- data: every scheduler read returns its own row's latest data, and between
+  operations every logical row holds its own data at its mapped row;
+- order: forwarded commands issue in the order they were accepted;
+- deadlock: no state without a successor, and from every state the requests
+  can drain and the sequencer can return to idle (rumur liveness).
+
+1.2 Pipeline model
+------------------
+
+``rrs_pipeline.m`` advances C0 to C4 and the issue queue one core cycle per
+rule firing, whose parameters are the cycle's inputs: the scheduler's request,
+the slot-0 and slot-1 timing permits, and the arrival of a swap request. Bank 0
+holds rows 0 to 2, of which rows 0 and 1 are swapped and then unswapped. Bank
+1 holds row 3, mapped to row 4 by a resident RIT entry that the reservation
+moves between its hash A and hash B sets. The model has the bank table with
+its write at the end of C3 and the C4-to-C3 bypass, the RIT lookup address in
+C1 and data in C2, maintenance writes only to a macro that C1 does not read,
+the claim and segment-start conditions over C1 to C4, the queue and the
+outstanding reads and writes, and the commit and removal writes. It has no
+other stall or bypass.
+
+At every slot-0 issue the model checks that an ACT carries the row that
+holds the logical row's data at that cycle (no stale translation across a
+commit, a removal or a resident move), that a CAS or PRE carries the row that
+is open in its bank, and that no scheduler command to the bank issues during a
+segment. Deadlock is checked as a state from which no input changes anything,
+and from every state the requests must be able to drain (rumur liveness).
+
+2 Results
+=========
+
+The following table gives the runs of the models as designed, on 4 threads.
+
+============== ============= ======== ======= ==========================
+Model          States        Time     Result  Deadlock and liveness
+============== ============= ======== ======= ==========================
+rrs_messages   11,372,544    163 s    pass    stuck, 2 properties
+rrs_pipeline   868,838       284 s    pass    stuttering, 1 property
+============== ============= ======== ======= ==========================
+
+Almost all of the pipeline model's time is rumur's liveness proof, which
+runs on one thread. The exploration alone takes about 40 s.
+
+The following table gives the mutants, each of which must fail.
+
+======= ============== ===================================================== ============================================
+Mutant  Model          Change                                                Failure
+======= ============== ===================================================== ============================================
+M1      rrs_messages   segment starts with requests in the window            no request in the window during a segment
+M2      rrs_messages   no hold (b), an ACT to a locked row passes C0          read returns the wrong data
+P1      rrs_pipeline   hold (a) from a register set by the start decision     scheduler command to the bank during a copy segment
+P2      rrs_pipeline   no C4-to-C3 bypass                                    CAS to the wrong physical row
+P3      rrs_pipeline   pair released after the first commit write            stale translation
+P4      rrs_pipeline   resident's old way cleared before its new way written stale translation
+P5      rrs_pipeline   hold (b) from a register set by the claim              ACT to a locked row passed C0
+======= ============== ===================================================== ============================================
+
+3 Decisions for the Specification
+=================================
+
+The models needed the following rules, which the specification must state.
+
+1. Hold (a) applies in the cycle in which a segment's start is decided, not
+   from the next cycle. The start condition sees C1 to C4, the queue and the
+   outstanding requests, but not the C0 head that moves into C1 at the same
+   edge. If the hold comes from a register, that request enters, its ACT can
+   open the bank before the segment's own ACT, the scheduler's next RD to that
+   row is then held in C0 by hold (a), the PRE behind it never comes, and the
+   rank stops (case P1).
+2. Hold (b) likewise applies in the claim cycle. Otherwise one ACT to a locked
+   row passes C0 after the claim (case P5). That ACT still issues before
+   segment 1, because the segment waits for the window, so the data stay
+   correct, but the pair is not owned from the claim as stated.
+3. The claim compares the logical row of ACTs only. RD, WR and PRE carry no
+   row before C3, and they are covered by the segment-start condition, which
+   waits for every request to the bank. Comparing logical rows is enough
+   because a pair's logical and physical rows are the same two rows.
+4. Only an ACT presents a RIT lookup address in C1. RD, WR and PRE do not, so a
+   maintenance write waits only while ACTs in C1 keep selecting its macro.
+5. The pair is released after its last commit or removal write. The release
+   may fall in the cycle of that write, because the released ACT presents its
+   lookup address one edge later. Note that the ACT that waits for the
+   release cannot delay that write, since it is still held in C0 (case P3
+   shows the reverse order).
+6. A resident move writes the new way before it clears the old one. Between
+   the two writes a lookup hits in both candidate sets with the same partner
+   row, so C3 must accept two hits and select either (case P4).
+7. The bypass compares the bank of the ACT in C4 with that of the RD, WR or
+   PRE in C3. Only that distance needs it, because the table is written at the
+   end of C3 and nothing stalls between C1 and C4 (case P2).
+8. A committed entry takes the epoch that is current at the commit, so a swap
+   in flight across a flip belongs to the new epoch.
+9. A reservation needs no mark, because only one swap or unswap writes the
+   RIT at a time, the walker's removals included. The message model checks
+   that the reserved ways are still free at the commit.
+10. Hold (c) cannot be shown necessary by these models, because they check
+    only that the swap can always finish, not that it finishes under an
+    adversarial scheduler. A segment is certain to start only because the
+    scheduler must close the bank for every REF. The specification must
+    therefore bound the wait for a segment by the scheduler's REF interval.
+11. Section 7 of the tracker rules does not say what a row that is already in
+    the swap request queue keeps as its count at the threshold. The reference
+    model resets it to the lowest other count, as for a push.
+
+4 Cases for the Testbench
+=========================
+
+Each case below is a counterexample of a mutant, and the testbench repeats
+it on the RTL with the DRAM model and the protocol monitor. Cycles are core
+cycles from the first request, with DDR5 timing set to the minimum values
+that the checker allows.
+
+1. Segment start and C0 in one cycle (P1). Let a swap of rows 0 and 1 of bank
+   0 be claimed with bank 0 closed and idle. In the cycle in which the
+   segment's start is decided, present an ACT to row 2 of bank 0 at C0,
+   followed by a RD and a PRE to bank 0. The ACT must wait in C0 until the
+   segment's PRE, and the RD must read row 2's data.
+2. Back-to-back ACT and RD (P2). Send ACT to row 1 of bank 0 and, in the next
+   cycle, a RD to bank 0, with the bank table holding row 0 from an earlier
+   ACT. The RD must carry physical row 1. Repeat with the ACT to another bank.
+3. Release against a lookup (P3). After segment 6 of a swap, hold ACTs to
+   both rows in C0 and keep an ACT to another row whose hash B set is in the
+   partner entry's macro in C1 in the commit cycles. Each held ACT must carry
+   the new physical row.
+4. Resident move against a lookup (P4). Fill a swap's candidate sets so that
+   the reservation moves a resident, and send ACTs to the resident's row in
+   every cycle of the move. Every ACT must carry the resident's partner row.
+5. Claim and C0 in one cycle (P5). Raise a swap of row 0 and send an ACT to
+   row 0 in the cycle of the claim. The ACT must wait in C0 until the pair is
+   released.
+6. Lost write to a locked row (M2). Open row 1, read it, raise a swap of rows
+   0 and 1, and after segment 2 send PRE, ACT row 1, WR and RD to row 1, then
+   read both rows after the commit. Every read must return the row's own
+   latest data.
+7. Segment against the window (M1). With a RD to the bank still outstanding,
+   the segment must not start. The monitor checks that no scheduler command
+   to the bank issues between a segment's start and its PRE.
+
+5 What the Models Leave Out
+===========================
+
+The following limits keep each model under five minutes.
+
+- Message model: one bank, so hold (a) holds every request. Row 0 is the only
+  aggressor, because the rows differ only in their RIT sets. C0 and the window
+  have two entries, and a RD or WR leaves the window at issue. A WR writes
+  both halves of its row, with one version bit per row. PREA is left out,
+  since with one bank it acts as a PRE and a REF. There is no timing, and the
+  seg_wait time-out and the walker's priority are free choices, which covers
+  every order they allow.
+- Pipeline model: rows 0 and 1 are the only pair, with fixed reservations (row
+  0 in its hash A set, which shares macro 0 with the resident; row 1 in its
+  hash B set, which shares macro 3). Two segments stand for six, since every
+  segment has the same start and end. The column commands of a segment, the
+  DRAM timing and the read and write residency are free choices of the model.
+  HAZARD_DEPTH is 3, C0 has one entry (the race of a start or claim needs
+  only the head), RD and WR go to bank 0 only, and the partner draw's and
+  walker's RIT reads are left out. Row data and the sequencer's own progress
+  are left to the message model, because a second liveness property took the
+  run past five minutes.
+
+6 RIT Fill Test
+===============
+
+The reference model (``model/rrs_ref.py``) fills the RIT with swaps of random
+unremapped rows of random banks until the first deferral, using the
+reservation of at most one resident move and the least loaded pair of
+candidate sets. The following table gives the swaps per epoch reached over 50
+seeds (``python3 model/rrs_ref.py fill --seeds 50``).
+
+========= =========== ======
+Figure    Swaps       Load
+========= =========== ======
+Minimum   3,286       80.2 %
+Median    3,520       85.9 %
+Maximum   3,670       89.6 %
+Target    4,096       100 %
+========= =========== ======
+
+The shortfall against 4,096 swaps per epoch stays listed with these figures.
+The same model prints hash vectors for the testbench
+(``python3 model/rrs_ref.py vectors --key KEY BANK:ROW ...``) and checks the
+inverse hash and the tracker rules (``selftest``).

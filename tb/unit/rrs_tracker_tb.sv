@@ -1,0 +1,510 @@
+// ============================================================================
+// rrs_tracker_tb.sv
+// Activation tracker against a sequential reference model
+// ============================================================================
+
+module rrs_tracker_tb;
+
+    reg clk = 1'b0;
+    always #5 clk = ~clk;
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+
+    logic          rst;
+    logic          init_start;
+    wire           init_done;
+    logic          act_valid;
+    logic [4:0]    act_bank;
+    logic [16:0]   act_row;
+    logic          epoch_bit;
+    logic [63:0]   epoch_key;
+    logic          flip;
+    logic [18:0]   threshold;
+    wire           swq_valid;
+    wire  [4:0]    swq_bank;
+    wire  [16:0]   swq_row;
+    logic          swq_pop;
+    wire           sweep_busy;
+    logic          bist_active;
+    logic          bist_ce;
+    logic          bist_we;
+    logic [7:0]    bist_addr;
+    logic          bist_wdata;
+    wire  [1023:0] bist_rdata;
+
+    rrs_tracker dut (
+        .clk         (clk),
+        .rst         (rst),
+        .init_start  (init_start),
+        .init_done   (init_done),
+        .act_valid   (act_valid),
+        .act_bank    (act_bank),
+        .act_row     (act_row),
+        .epoch_bit   (epoch_bit),
+        .epoch_key   (epoch_key),
+        .flip        (flip),
+        .threshold   (threshold),
+        .swq_valid   (swq_valid),
+        .swq_bank    (swq_bank),
+        .swq_row     (swq_row),
+        .swq_pop     (swq_pop),
+        .sweep_busy  (sweep_busy),
+        .bist_active (bist_active),
+        .bist_ce     (bist_ce),
+        .bist_we     (bist_we),
+        .bist_addr   (bist_addr),
+        .bist_wdata  (bist_wdata),
+        .bist_rdata  (bist_rdata)
+    );
+
+    integer errors = 0;
+    integer checks = 0;
+    integer cycle = 0;
+
+    always @(posedge clk) cycle <= cycle + 1;
+
+    // ------------------------------------------------------------------------
+    // Reference model
+    // ------------------------------------------------------------------------
+
+    function automatic logic [10:0] rotl11(input logic [10:0] v, input integer n);
+        return (v << n) | (v >> (11 - n));
+    endfunction
+
+    function automatic logic [21:0] row_hash(input logic [21:0] x, input logic [63:0] k);
+        logic [10:0] l;
+        logic [10:0] r;
+        logic [10:0] t;
+        logic [10:0] f;
+        logic [10:0] next_l;
+        l = x[21:11];
+        r = x[10:0];
+        for (int i = 0; i < 3; i++) begin
+            t = r ^ k[11 * i +: 11];
+            f = t ^ (rotl11(t, 1) & rotl11(t, 2)) ^ rotl11(t, 5);
+            next_l = r;
+            r = l ^ f;
+            l = next_l;
+        end
+        return {l, r};
+    endfunction
+
+    logic [255:0] model_word [0:1023];
+    logic         model_epoch;
+    logic [63:0]  model_key;
+    logic [21:0]  model_queue [$];
+    logic [21:0]  model_pushes [$];
+    integer       model_push_time [$];
+    bit           model_pops;
+
+    function automatic void model_clear();
+        for (int s = 0; s < 1024; s++)
+            model_word[s] = '0;
+        model_queue.delete();
+        model_pushes.delete();
+        model_push_time.delete();
+    endfunction
+
+    function automatic void model_flip(input logic [63:0] key);
+        model_epoch = !model_epoch;
+        model_key = key;
+        for (int s = 0; s < 1024; s++)
+            for (int w = 0; w < 8; w++)
+                if (model_word[s][32 * w + 31] != model_epoch)
+                    model_word[s][32 * w +: 32] = '0;
+    endfunction
+
+    // With the queue popped on every cycle, a request stays in it for the
+    // two cycles after the push, which is when a second crossing of the row
+    // is a duplicate.
+    function automatic void model_act(input logic [21:0] bank_row, input integer update_time);
+        logic [21:0]  y;
+        logic [255:0] word;
+        int           level [8];
+        int           hit;
+        int           chosen;
+        int           lowest_other;
+        int           count;
+        bit           duplicate;
+        y = row_hash(bank_row, model_key);
+        word = model_word[y[9:0]];
+        for (int w = 0; w < 8; w++) begin
+            if (word[32 * w + 31] != model_epoch)
+                word[32 * w +: 32] = '0;
+            level[w] = word[32 * w +: 19];
+        end
+        hit = -1;
+        for (int w = 7; w >= 0; w--)
+            if (level[w] != 0 && word[32 * w + 19 +: 12] == y[21:10])
+                hit = w;
+        chosen = hit;
+        if (hit < 0) begin
+            chosen = 0;
+            for (int w = 1; w < 8; w++)
+                if (level[w] < level[chosen])
+                    chosen = w;
+        end
+        count = level[chosen] + 1;
+        if (count >= threshold) begin
+            duplicate = 0;
+            foreach (model_queue[e])
+                if (model_queue[e] == bank_row)
+                    duplicate = 1;
+            if (model_pops)
+                foreach (model_pushes[e])
+                    if (model_pushes[e] == bank_row && update_time - model_push_time[e] <= 2)
+                        duplicate = 1;
+            if (!model_pops && model_queue.size() >= 4 && !duplicate) begin
+                count = threshold;
+            end else begin
+                lowest_other = -1;
+                for (int w = 0; w < 8; w++)
+                    if (w != chosen && (lowest_other < 0 || level[w] < lowest_other))
+                        lowest_other = level[w];
+                count = lowest_other;
+                if (!duplicate) begin
+                    model_pushes.push_back(bank_row);
+                    model_push_time.push_back(update_time);
+                    if (!model_pops)
+                        model_queue.push_back(bank_row);
+                end
+            end
+        end
+        word[32 * chosen +: 32] = {model_epoch, y[21:10], count[18:0]};
+        model_word[y[9:0]] = word;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stimulus bookkeeping
+    // ------------------------------------------------------------------------
+
+    // ACTs in acceptance order; a cancelled read drops its ACT
+    logic [21:0] sent [$];
+    integer      sent_time [$];
+    bit          dropped [$];
+    integer      cancels = 0;
+    logic [21:0] popped [$];
+
+    // The ACT in the read stage was accepted at the previous edge.
+    integer read_index = -1;
+
+    always @(posedge clk) begin
+        if (act_valid)
+            read_index <= sent.size() - 1;
+        else
+            read_index <= -1;
+    end
+
+    always @(negedge clk) begin
+        if (dut.read_valid && dut.read_act && dut.read_cancel) begin
+            if (read_index < 0) begin
+                errors++;
+                $display("ERROR %0t: cancelled read without an ACT", $time);
+            end else begin
+                dropped[read_index] = 1'b1;
+            end
+            cancels++;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (swq_valid && swq_pop)
+            popped.push_back({swq_bank, swq_row});
+    end
+
+    task automatic idle(input integer cycles);
+        repeat (cycles) @(negedge clk);
+    endtask
+
+    task automatic send(input logic [21:0] bank_row);
+        @(negedge clk);
+        act_valid = 1'b1;
+        {act_bank, act_row} = bank_row;
+        sent.push_back(bank_row);
+        sent_time.push_back(cycle + 4);
+        dropped.push_back(1'b0);
+        @(negedge clk);
+        act_valid = 1'b0;
+    endtask
+
+    // send without a gap; the caller ends the burst with stop
+    task automatic send_next(input logic [21:0] bank_row);
+        act_valid = 1'b1;
+        {act_bank, act_row} = bank_row;
+        sent.push_back(bank_row);
+        sent_time.push_back(cycle + 4);
+        dropped.push_back(1'b0);
+        @(negedge clk);
+    endtask
+
+    task automatic stop();
+        act_valid = 1'b0;
+    endtask
+
+    // apply every ACT sent so far to the model
+    task automatic model_catch_up();
+        foreach (sent[n])
+            if (!dropped[n])
+                model_act(sent[n], sent_time[n]);
+        sent.delete();
+        sent_time.delete();
+        dropped.delete();
+    endtask
+
+    logic [21:0] found [$];
+
+    // rows that hash to a given set under a key
+    task automatic rows_in_set(input logic [63:0] key, input logic [9:0] set, input integer count);
+        logic [21:0] x;
+        logic [21:0] y;
+        found.delete();
+        while (found.size() < count) begin
+            x = $urandom;
+            y = row_hash(x, key);
+            if (y[9:0] == set)
+                found.push_back(x);
+        end
+    endtask
+
+    // rows of distinct sets of one macro
+    task automatic rows_in_macro(input logic [63:0] key, input logic [1:0] macro, input integer count);
+        logic [21:0] x;
+        logic [21:0] y;
+        bit          used [0:255];
+        for (int a = 0; a < 256; a++)
+            used[a] = 0;
+        found.delete();
+        while (found.size() < count) begin
+            x = $urandom;
+            y = row_hash(x, key);
+            if (y[9:8] == macro && !used[y[7:0]]) begin
+                used[y[7:0]] = 1;
+                found.push_back(x);
+            end
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    task automatic check(input bit condition, input string what);
+        checks++;
+        if (!condition) begin
+            errors++;
+            $display("ERROR %0t: %s", $time, what);
+        end
+    endtask
+
+    // read all four macros through the BIST port once the queues drain
+    task automatic compare_table(input string label);
+        integer mismatches;
+        idle(20);
+        model_catch_up();
+        mismatches = 0;
+        bist_active = 1'b1;
+        bist_ce = 1'b1;
+        bist_we = 1'b0;
+        for (int a = 0; a < 256; a++) begin
+            bist_addr = a;
+            @(posedge clk);
+            #1;
+            for (int m = 0; m < 4; m++) begin
+                if (bist_rdata[256 * m +: 256] !== model_word[256 * m + a]) begin
+                    mismatches++;
+                    if (mismatches <= 4)
+                        $display("  set %0d: table %h\n          model %h", 256 * m + a, bist_rdata[256 * m +: 256], model_word[256 * m + a]);
+                end
+            end
+            @(negedge clk);
+        end
+        bist_ce = 1'b0;
+        bist_active = 1'b0;
+        check(mismatches == 0, $sformatf("%s: %0d sets differ from the model", label, mismatches));
+    endtask
+
+    task automatic compare_pops(input string label);
+        idle(10);
+        check(popped.size() == model_pushes.size(), $sformatf("%s: %0d requests popped, model pushed %0d", label, popped.size(), model_pushes.size()));
+        foreach (popped[n])
+            if (n < model_pushes.size())
+                check(popped[n] == model_pushes[n], $sformatf("%s: request %0d is %h, model %h", label, n, popped[n], model_pushes[n]));
+        popped.delete();
+        model_pushes.delete();
+        model_push_time.delete();
+    endtask
+
+    task automatic wait_sweep(input integer limit_cycles, input string label);
+        integer start;
+        start = cycle;
+        @(negedge clk);
+        check(sweep_busy === 1'b1, $sformatf("%s: sweep not running after the flip", label));
+        while (sweep_busy === 1'b1 && cycle - start < 4 * limit_cycles)
+            @(negedge clk);
+        check(cycle - start <= limit_cycles, $sformatf("%s: sweep took %0d cycles", label, cycle - start));
+    endtask
+
+    task automatic do_flip(input logic [63:0] key);
+        idle(8);
+        model_catch_up();
+        @(negedge clk);
+        flip = 1'b1;
+        epoch_bit = !epoch_bit;
+        epoch_key = key;
+        model_flip(key);
+        @(negedge clk);
+        flip = 1'b0;
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Scenarios
+    // ------------------------------------------------------------------------
+
+    logic [21:0] hot [$];
+    logic [21:0] pool [$];
+    logic [21:0] spread [$];
+    logic [63:0] key_a;
+    logic [63:0] key_b;
+    integer      start_cycle;
+
+    initial begin
+        rst = 1'b1;
+        init_start = 1'b0;
+        act_valid = 1'b0;
+        act_bank = '0;
+        act_row = '0;
+        epoch_bit = 1'b0;
+        key_a = {$urandom, $urandom};
+        key_b = {$urandom, $urandom};
+        epoch_key = key_a;
+        flip = 1'b0;
+        threshold = 19'd5;
+        swq_pop = 1'b1;
+        bist_active = 1'b0;
+        bist_ce = 1'b0;
+        bist_we = 1'b0;
+        bist_addr = '0;
+        bist_wdata = 1'b0;
+        model_epoch = 1'b0;
+        model_key = key_a;
+        model_pops = 1;
+        model_clear();
+
+        // clear walk after reset
+        idle(4);
+        @(negedge clk);
+        rst = 1'b0;
+        start_cycle = cycle;
+        while (!init_done)
+            @(negedge clk);
+        check(cycle - start_cycle >= 256 && cycle - start_cycle <= 258, $sformatf("clear walk took %0d cycles", cycle - start_cycle));
+        compare_table("after clear walk");
+
+        // one row hammered on consecutive cycles
+        rows_in_set(key_a, 10'd77, 12);
+        hot = found;
+        for (int n = 0; n < 23; n++)
+            send_next(hot[0]);
+        stop();
+        compare_table("one row back to back");
+        compare_pops("one row back to back");
+
+        // rows of one set alternating on consecutive cycles, with replacement
+        for (int n = 0; n < 600; n++)
+            send_next(hot[$urandom_range(0, 11)]);
+        stop();
+        compare_table("one set back to back");
+        compare_pops("one set back to back");
+
+        // mixed traffic with random gaps over two hot sets and random rows
+        rows_in_set(key_a, 10'd600, 12);
+        pool = found;
+        foreach (hot[n])
+            pool.push_back(hot[n]);
+        for (int n = 0; n < 3000; n++) begin
+            if ($urandom_range(0, 3) == 0)
+                send_next($urandom);
+            else
+                send_next(pool[$urandom_range(0, pool.size() - 1)]);
+            if ($urandom_range(0, 2) == 0) begin
+                stop();
+                idle($urandom_range(1, 3));
+            end
+        end
+        stop();
+        compare_table("mixed traffic");
+        compare_pops("mixed traffic");
+
+        // full request queue holds counts at the threshold
+        swq_pop = 1'b0;
+        model_pops = 0;
+        threshold = 19'd3;
+        idle(2);
+        for (int n = 0; n < 400; n++)
+            send_next(pool[$urandom_range(0, 7)]);
+        stop();
+        compare_table("full request queue");
+        check(model_queue.size() == 4, $sformatf("model queue holds %0d", model_queue.size()));
+        swq_pop = 1'b1;
+        idle(8);
+        model_queue.delete();
+        model_pops = 1;
+        compare_pops("full request queue");
+        threshold = 19'd5;
+        idle(2);
+
+        // flip with traffic during the sweep
+        for (int n = 0; n < 500; n++)
+            send_next(pool[$urandom_range(0, pool.size() - 1)]);
+        stop();
+        do_flip(key_b);
+        for (int n = 0; n < 400; n++) begin
+            send_next($urandom);
+            stop();
+            idle(1);
+        end
+        wait_sweep(2048, "first flip");
+        compare_table("first flip");
+        compare_pops("first flip");
+
+        // back to the first key: rows two epochs old read empty
+        do_flip(key_a);
+        wait_sweep(1100, "second flip");
+        compare_table("second flip");
+        for (int s = 0; s < 1024; s++)
+            check(model_word[s] == '0, $sformatf("model set %0d not empty after the second sweep", s));
+        send(hot[0]);
+        compare_table("row two epochs old");
+        compare_pops("row two epochs old");
+
+        // distinct sets of one macro on every cycle overload its queue
+        rows_in_macro(key_a, 2'd1, 200);
+        spread = found;
+        for (int n = 0; n < 200; n++)
+            send_next(spread[n]);
+        stop();
+        compare_table("one macro every cycle");
+        compare_pops("one macro every cycle");
+        $display("reads cancelled by queue pressure: %0d", cancels);
+
+        // restart of the clear walk
+        @(negedge clk);
+        init_start = 1'b1;
+        @(negedge clk);
+        init_start = 1'b0;
+        check(init_done === 1'b0, "init_done high during the clear walk");
+        while (!init_done)
+            @(negedge clk);
+        model_clear();
+        compare_table("second clear walk");
+
+        if (errors == 0)
+            $display("PASS rrs_tracker: %0d checks", checks);
+        else
+            $display("FAIL rrs_tracker: %0d errors in %0d checks", errors, checks);
+        $finish;
+    end
+
+endmodule
