@@ -198,21 +198,24 @@ The following limits keep each model under five minutes.
 ===============
 
 The reference model (``model/rrs_ref.py``) fills the RIT with swaps of random
-unremapped rows of random banks until the first deferral, using the
-reservation of at most one resident move and the least loaded pair of
-candidate sets. The following table gives the swaps per epoch reached over 50
-seeds (``python3 model/rrs_ref.py fill --seeds 50``).
+unremapped rows of random banks until the first deferral. It keeps the 8
+ways of every set and places entries, moves a resident and retries the
+reservation by the rules of the specification's placement and reservation
+section, which are those of the RTL. The following table gives the swaps per
+epoch reached over 50 seeds (``python3 model/rrs_ref.py fill --seeds 50``) and
+over 500 seeds (``python3 model/rrs_ref.py fill --seeds 500``).
 
-========= =========== ======
-Figure    Swaps       Load
-========= =========== ======
-Minimum   3,286       80.2 %
-Median    3,520       85.9 %
-Maximum   3,670       89.6 %
-Target    4,096       100 %
-========= =========== ======
+========= ============ ======= ============= =======
+Figure    50 seeds     Load    500 seeds     Load
+========= ============ ======= ============= =======
+Minimum   3,434        83.8 %  3,367         82.2 %
+Median    3,636        88.8 %  3,621         88.4 %
+Maximum   3,782        92.3 %  3,782         92.3 %
+Target    4,096        100 %   4,096         100 %
+========= ============ ======= ============= =======
 
-The shortfall against 4,096 swaps per epoch stays listed with these figures.
+The median number of resident moves before the first deferral is 22. The
+shortfall against 4,096 swaps per epoch stays listed with these figures.
 The same model prints hash vectors for the testbench
 (``python3 model/rrs_ref.py vectors --key KEY BANK:ROW ...``) and checks the
-inverse hash and the tracker rules (``selftest``).
+inverse hash, the tracker rules and the placement rules (``selftest``).

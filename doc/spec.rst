@@ -293,17 +293,19 @@ Placement and reservation
 
 Before the claim, the RIT reserves a free way for each of the two new entries
 in one of its candidate sets. An entry takes the candidate set with more free
-ways, hash A on a tie, and the lowest free way in it. When both rows share a
-candidate set and both choose it, that set needs two free ways.
+ways, hash A on a tie, and the lowest free way in it. The aggressor's entry
+is placed first, and the partner's entry is then placed with the aggressor's
+way counted as taken.
 
 When the candidate sets of a new entry are both full, the RIT may move one
 resident entry to make room, and at most one move is made per swap. The
 residents of the hash A set are tried in way order, then those of the hash B
 set. A resident's key {bank, row} follows from the inverse hash of its set
 index and tag, and with it the resident's other candidate set. The first
-resident whose other set has a free way is moved. The move writes the new way
-before it clears the old one, so a lookup between the two writes still finds
-the entry.
+resident whose other set has a free way is moved to the lowest free way of
+that set. The move writes the new way before it clears the old one, so a
+lookup between the two writes still finds the entry. The reservation of both
+entries is then tried once more from the aggressor.
 
 If no reservation is possible, the swap is deferred. A restore operation puts
 the aggressor's count back at the threshold, DEFERRED counts up,
@@ -779,10 +781,10 @@ RIT capacity
 
 The RIT holds 8,192 entries in 1,024 sets of 8 ways, so 4,096 pairs at full
 load. A hashed table with two choices and one move per insertion does not
-reach full load. The swaps per epoch that the reference model reaches before
-its first failed reservation, as the minimum over many seeds, is
-**to be filled in from the reference model's fill test run**. Any shortfall
-against 4,096 is listed with that figure.
+reach full load. The reference model fills the RIT with random swaps until
+the first failed reservation (``python3 model/rrs_ref.py fill --seeds 500``).
+Over 500 seeds it reaches at least 3,367 swaps per epoch (82.2 % load), with
+a median of 3,621. The shortfall against 4,096 is listed with that figure.
 
 Longest stall
 -------------

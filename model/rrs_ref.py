@@ -126,70 +126,94 @@ class Tracker:
 # -----------------------------------------------------------------------------
 
 class RowIndirectionTable:
-    """Two candidate sets per row: table 0 by hash A, table 1 by hash B."""
+    """Table 0 holds the hash A sets and table 1 the hash B sets."""
+
+    KEYS = (RIT_KEY_A, RIT_KEY_B)
 
     def __init__(self):
-        self.tables = [[dict() for _ in range(RIT_SETS)] for _ in range(2)]
+        self.tables = [[[None] * RIT_WAYS for _ in range(RIT_SETS)] for _ in range(2)]
         self.location = {}
         self.moves = 0
 
-    def candidates(self, bank, row):
-        return [(t, rit_index(k, bank, row)) for t, k in enumerate((RIT_KEY_A, RIT_KEY_B))]
+    def candidates(self, key):
+        return [(table, rit_index(self.KEYS[table], *key)[0]) for table in range(2)]
 
-    def free(self, table, index):
-        return RIT_WAYS - len(self.tables[table][index])
+    def free_ways(self, table, index, taken=None):
+        ways = self.tables[table][index]
+        return [w for w in range(RIT_WAYS) if ways[w] is None and taken != (table, index, w)]
 
     def lookup(self, bank, row):
-        return self.location.get((bank, row), (None, None))[1]
-
-    def place_pair(self, first, second):
-        # least loaded candidate first, hash A on a tie; a shared set needs two ways
-        options = []
-        for ta, (ia, _) in self.candidates(*first):
-            for tp, (ip, _) in self.candidates(*second):
-                need_a = 2 if (ta, ia) == (tp, ip) else 1
-                if self.free(ta, ia) >= need_a and self.free(tp, ip) >= 1:
-                    load = min(self.free(ta, ia), self.free(tp, ip))
-                    options.append((-load, ta, tp, (ta, ia), (tp, ip)))
-        if not options:
+        place = self.location.get((bank, row))
+        if place is None:
             return None
-        options.sort()
-        return options[0][3], options[0][4]
+        table, index, way = place
+        return self.tables[table][index][way][1]
 
+    # more free ways wins, hash A on a tie, then the lowest free way
+    def place(self, key, taken=None):
+        (table_a, index_a), (table_b, index_b) = self.candidates(key)
+        free_a = self.free_ways(table_a, index_a, taken)
+        free_b = self.free_ways(table_b, index_b, taken)
+        if not free_a and not free_b:
+            return None
+        if len(free_b) > len(free_a):
+            return (table_b, index_b, free_b[0])
+        return (table_a, index_a, free_a[0])
+
+    # The first row's way counts as taken for the second row. After one
+    # resident move the whole reservation is tried again, and a second
+    # failure defers the swap.
     def reserve(self, first, second):
-        places = self.place_pair(first, second)
-        if places:
-            return places
-        blocked = [(t, i) for t, (i, _) in self.candidates(*first) + self.candidates(*second)]
-        for table, index in blocked:
-            for key in list(self.tables[table][index]):
-                other = 1 - table
-                other_index = self.candidates(*key)[other][1][0]
-                if self.free(other, other_index) == 0:
-                    continue
-                self.shift(key, (table, index), (other, other_index))
-                places = self.place_pair(first, second)
-                if places:
-                    self.moves += 1
-                    return places
-                self.shift(key, (other, other_index), (table, index))
-        return None
+        moved = False
+        while True:
+            place_first = self.place(first)
+            if place_first is None:
+                blocked = first
+            else:
+                place_second = self.place(second, taken=place_first)
+                if place_second is not None:
+                    return place_first, place_second
+                blocked = second
+            if moved or not self.move(blocked):
+                return None
+            moved = True
 
-    def shift(self, key, source, target):
-        partner = self.tables[source[0]][source[1]].pop(key)
-        self.tables[target[0]][target[1]][key] = partner
-        self.location[key] = (target, partner)
+    # residents of the hash A set in way order, then of the hash B set
+    def move(self, blocked):
+        for table, index in self.candidates(blocked):
+            for way in range(RIT_WAYS):
+                entry = self.tables[table][index][way]
+                if entry is None:
+                    continue
+                tag, partner = entry
+                key = hash22_inverse(self.KEYS[table], (tag << 9) | index)
+                other = 1 - table
+                other_index = self.candidates(key)[other][1]
+                free = self.free_ways(other, other_index)
+                if not free:
+                    continue
+                self.write(key, partner, (other, other_index, free[0]))
+                self.tables[table][index][way] = None
+                self.moves += 1
+                return True
+        return False
+
+    def write(self, key, partner, place):
+        table, index, way = place
+        tag = rit_index(self.KEYS[table], *key)[1]
+        self.tables[table][index][way] = (tag, partner)
+        self.location[key] = place
 
     def commit(self, first, second, places):
-        for key, partner, (table, index) in ((first, second[1], places[0]),
-                                             (second, first[1], places[1])):
-            assert self.free(table, index) > 0
-            self.tables[table][index][key] = partner
-            self.location[key] = ((table, index), partner)
+        for key, partner, place in ((first, second[1], places[0]),
+                                    (second, first[1], places[1])):
+            table, index, way = place
+            assert self.tables[table][index][way] is None
+            self.write(key, partner, place)
 
     def remove(self, key):
-        (table, index), _ = self.location.pop(key)
-        del self.tables[table][index][key]
+        table, index, way = self.location.pop(key)
+        self.tables[table][index][way] = None
 
     def entries(self):
         return len(self.location)
@@ -259,7 +283,44 @@ def command_selftest(arguments):
     assert [tracker.activate(3, 200) for _ in range(4)][-1] is False
     index, _ = tracker_index(0x1234, 3, 200)
     assert max(way[2] for way in tracker.sets[index]) == 4
+
+    check_placement()
     print("selftest passed")
+
+
+def row_in_set(table, index, tag):
+    return hash22_inverse(RowIndirectionTable.KEYS[table], (tag << 9) | index)
+
+
+def check_placement():
+    # second row shares the first row's hash A set
+    rit = RowIndirectionTable()
+    first, second = row_in_set(0, 5, 1), row_in_set(0, 5, 2)
+    index_b = rit.candidates(second)[1][1]
+    assert rit.reserve(first, second) == ((0, 5, 0), (1, index_b, 0))
+
+    # both sets of a row full, so the first movable resident of its hash A set moves
+    rit = RowIndirectionTable()
+    blocked = row_in_set(0, 7, 1)
+    index_b = rit.candidates(blocked)[1][1]
+    residents = [row_in_set(0, 7, 100 + way) for way in range(RIT_WAYS)]
+    for way, key in enumerate(residents):
+        rit.write(key, way, (0, 7, way))
+    for way in range(RIT_WAYS):
+        rit.write(row_in_set(1, index_b, 200 + way), way, (1, index_b, way))
+    stuck = rit.candidates(residents[0])[1][1]
+    for way in range(RIT_WAYS):
+        if rit.tables[1][stuck][way] is None:
+            rit.write(row_in_set(1, stuck, 300 + way), way, (1, stuck, way))
+    target = rit.candidates(residents[1])[1][1]
+    assert target not in (index_b, stuck)
+    rit.write(row_in_set(1, target, 400), 0, (1, target, 0))
+    partner = row_in_set(1, 9, 500)
+    places = rit.reserve(blocked, partner)
+    assert rit.moves == 1
+    assert rit.location[residents[1]] == (1, target, 1)
+    assert rit.lookup(*residents[1]) == 1
+    assert places[0] == (0, 7, 1)
 
 
 def main():

@@ -86,19 +86,19 @@ module rrs_tracker (
     reg  [9:0]   data_set;
     reg  [11:0]  data_tag;
     reg  [21:0]  data_row;
-    reg          data_fwd_hit;
-    reg  [255:0] data_fwd_word;
+    reg          data_forward_hit;
+    reg  [255:0] data_forward_word;
 
     // prepare stage
-    reg          prep_valid;
-    reg          prep_act;
-    reg  [9:0]   prep_set;
-    reg  [11:0]  prep_tag;
-    reg  [21:0]  prep_row;
-    reg          prep_fwd_hit;
-    reg          prep_take_write;
-    reg  [255:0] prep_fwd_word;
-    reg  [255:0] prep_read_word;
+    reg          prepare_valid;
+    reg          prepare_act;
+    reg  [9:0]   prepare_set;
+    reg  [11:0]  prepare_tag;
+    reg  [21:0]  prepare_row;
+    reg          prepare_forward_hit;
+    reg          prepare_take_write;
+    reg  [255:0] prepare_forward_word;
+    reg  [255:0] prepare_read_word;
 
     // update stage
     reg          update_valid;
@@ -145,7 +145,7 @@ module rrs_tracker (
         if (data_valid && data_set[9:8] == sweep_macro) begin
             sweep_load = sweep_load + 3'd1;
         end
-        if (prep_valid && prep_set[9:8] == sweep_macro) begin
+        if (prepare_valid && prepare_set[9:8] == sweep_macro) begin
             sweep_load = sweep_load + 3'd1;
         end
         if (update_valid && update_set[9:8] == sweep_macro) begin
@@ -215,7 +215,7 @@ module rrs_tracker (
 
     // A set that is still in flight needs no read, because its newest word
     // reaches the operation through forwarding.
-    assign match_ahead = (data_valid & (data_set == read_set)) | (prep_valid & (prep_set == read_set)) | (update_valid & (update_set == read_set));
+    assign match_ahead = (data_valid & (data_set == read_set)) | (prepare_valid & (prepare_set == read_set)) | (update_valid & (update_set == read_set));
     assign match_write = write_valid & (write_set == read_set);
 
     always @(*) begin : queue_lookup
@@ -228,8 +228,9 @@ module rrs_tracker (
     assign pending = match_ahead | match_write | (|queue_match);
     assign read_needed = read_valid & ~pending;
 
-    // A full queue that cannot merge the incoming write must retire in this
-    // cycle, so it takes the port from a read, which is then cancelled.
+    // A full queue that cannot merge the incoming write retires an entry in
+    // this cycle even over a read. That read is cancelled and its ACT is
+    // not counted, or a sweep operation is issued again.
     reg  [3:0] write_to;
     reg  [3:0] merge_high;
     reg  [3:0] write_merge;
@@ -237,7 +238,7 @@ module rrs_tracker (
     reg  [3:0] read_issue;
     reg  [3:0] retire;
     reg  [3:0] retire_high;
-    reg  [3:0] alloc_high;
+    reg  [3:0] allocate_high;
     reg  [7:0] enqueue;
     reg  [7:0] dequeue;
     reg        read_cancel;
@@ -256,15 +257,15 @@ module rrs_tracker (
             end
             retire[m] = (running & ~read_issue[m] & (queue_valid[2 * m] | queue_valid[2 * m + 1])) | overflow[m];
             retire_high[m] = ~queue_valid[2 * m];
-            alloc_high[m] = queue_valid[2 * m] & ~queue_valid[2 * m + 1];
+            allocate_high[m] = queue_valid[2 * m] & ~queue_valid[2 * m + 1];
             dequeue[2 * m] = retire[m] & ~retire_high[m];
             dequeue[2 * m + 1] = retire[m] & retire_high[m];
             if (write_merge[m]) begin
                 enqueue[2 * m] = write_to[m] & ~merge_high[m];
                 enqueue[2 * m + 1] = write_to[m] & merge_high[m];
             end else begin
-                enqueue[2 * m] = write_to[m] & ~alloc_high[m];
-                enqueue[2 * m + 1] = write_to[m] & alloc_high[m];
+                enqueue[2 * m] = write_to[m] & ~allocate_high[m];
+                enqueue[2 * m + 1] = write_to[m] & allocate_high[m];
             end
         end
     end
@@ -295,11 +296,11 @@ module rrs_tracker (
         data_set <= read_set;
         data_tag <= read_tag;
         data_row <= read_row;
-        data_fwd_hit <= match_write | (|queue_match);
+        data_forward_hit <= match_write | (|queue_match);
         if (match_write) begin
-            data_fwd_word <= write_word;
+            data_forward_word <= write_word;
         end else begin
-            data_fwd_word <= queue_forward;
+            data_forward_word <= queue_forward;
         end
     end
 
@@ -314,7 +315,6 @@ module rrs_tracker (
             sweep_active <= 1'b1;
             sweep_pointer <= 10'd0;
         end else if (read_cancel && !read_act) begin
-            // A cancelled sweep operation is issued again from its own set.
             sweep_active <= 1'b1;
             sweep_pointer <= {read_set[7:0], read_set[9:8]};
         end else if (sweep_take) begin
@@ -425,63 +425,63 @@ module rrs_tracker (
 
     always @(posedge clk) begin
         if (flush) begin
-            prep_valid <= 1'b0;
+            prepare_valid <= 1'b0;
         end else begin
-            prep_valid <= data_valid;
+            prepare_valid <= data_valid;
         end
     end
 
     always @(posedge clk) begin
-        prep_act <= data_act & ~flip;
-        prep_set <= data_set;
-        prep_tag <= data_tag;
-        prep_row <= data_row;
-        prep_fwd_hit <= data_fwd_hit | data_match_write;
-        prep_take_write <= update_valid & (update_set == data_set);
+        prepare_act <= data_act & ~flip;
+        prepare_set <= data_set;
+        prepare_tag <= data_tag;
+        prepare_row <= data_row;
+        prepare_forward_hit <= data_forward_hit | data_match_write;
+        prepare_take_write <= update_valid & (update_set == data_set);
         if (data_match_write) begin
-            prep_fwd_word <= write_word;
+            prepare_forward_word <= write_word;
         end else begin
-            prep_fwd_word <= data_fwd_word;
+            prepare_forward_word <= data_forward_word;
         end
-        prep_read_word <= ram_rdata[256 * data_set[9:8] +: 256];
+        prepare_read_word <= ram_rdata[256 * data_set[9:8] +: 256];
     end
 
     // ------------------------------------------------------------------------
     // Prepare stage
     // ------------------------------------------------------------------------
 
-    wire [255:0] prep_source;
-    reg  [255:0] prep_word;
-    reg  [63:0]  prep_below;
-    reg  [7:0]   prep_hit;
+    wire [255:0] prepare_source;
+    reg  [255:0] prepare_word;
+    reg  [63:0]  prepare_below;
+    reg  [7:0]   prepare_hit;
 
     // The operation now in the write stage was in the update stage one
     // cycle ago, so the match was taken in the data stage.
-    assign prep_source = prep_take_write ? write_word : (prep_fwd_hit ? prep_fwd_word : prep_read_word);
+    assign prepare_source = prepare_take_write ? write_word : (prepare_forward_hit ? prepare_forward_word : prepare_read_word);
 
     // ways of another epoch cleared, tags compared
-    always @(*) begin : prep_clean
+    always @(*) begin : prepare_clean
         integer w;
         for (w = 0; w < 8; w = w + 1) begin
-            if (prep_source[32 * w + 31] == epoch_bit) begin
-                prep_word[32 * w +: 32] = prep_source[32 * w +: 32];
+            if (prepare_source[32 * w + 31] == epoch_bit) begin
+                prepare_word[32 * w +: 32] = prepare_source[32 * w +: 32];
             end else begin
-                prep_word[32 * w +: 32] = 32'd0;
+                prepare_word[32 * w +: 32] = 32'd0;
             end
-            prep_hit[w] = (|prep_word[32 * w +: 19]) & (prep_word[32 * w + 19 +: 12] == prep_tag);
+            prepare_hit[w] = (|prepare_word[32 * w +: 19]) & (prepare_word[32 * w + 19 +: 12] == prepare_tag);
         end
     end
 
     // Bit 8a+b is set when the count of way a is below that of way b.
-    always @(*) begin : prep_order
+    always @(*) begin : prepare_order
         integer a;
         integer b;
         for (a = 0; a < 8; a = a + 1) begin
             for (b = 0; b < 8; b = b + 1) begin
                 if (a == b) begin
-                    prep_below[8 * a + b] = 1'b0;
+                    prepare_below[8 * a + b] = 1'b0;
                 end else begin
-                    prep_below[8 * a + b] = (prep_word[32 * a +: 19] < prep_word[32 * b +: 19]);
+                    prepare_below[8 * a + b] = (prepare_word[32 * a +: 19] < prepare_word[32 * b +: 19]);
                 end
             end
         end
@@ -527,7 +527,7 @@ module rrs_tracker (
             level[19 * w +: 19] = update_word[32 * w +: 19];
             live[w] = (update_word[32 * w + 31] == epoch_bit);
             zero[w] = ~live[w] | ~(|level[19 * w +: 19]);
-            tag_next[w] = (update_word[32 * w + 19 +: 12] == prep_tag);
+            tag_next[w] = (update_word[32 * w + 19 +: 12] == prepare_tag);
             level_plus_one[19 * w +: 19] = level[19 * w +: 19] + 19'd1;
             at_limit[w] = limit_zero | (level[19 * w +: 19] >= limit_minus_one);
             limit_below[w] = (limit < level[19 * w +: 19]);
@@ -711,7 +711,7 @@ module rrs_tracker (
         integer w;
         for (w = 0; w < 8; w = w + 1) begin
             if (choose[w]) begin
-                hit_next[w] = chosen_nonzero & (update_tag == prep_tag);
+                hit_next[w] = chosen_nonzero & (update_tag == prepare_tag);
             end else begin
                 hit_next[w] = ~zero[w] & tag_next[w];
             end
@@ -722,29 +722,29 @@ module rrs_tracker (
     // cycle's result in place of its prepared word.
     wire loop;
 
-    assign loop = update_valid & prep_valid & (update_set == prep_set);
+    assign loop = update_valid & prepare_valid & (update_set == prepare_set);
 
     always @(posedge clk) begin
         if (flush) begin
             update_valid <= 1'b0;
         end else begin
-            update_valid <= prep_valid;
+            update_valid <= prepare_valid;
         end
     end
 
     always @(posedge clk) begin
-        update_act <= prep_act & ~flip;
-        update_set <= prep_set;
-        update_tag <= prep_tag;
-        update_row <= prep_row;
+        update_act <= prepare_act & ~flip;
+        update_set <= prepare_set;
+        update_tag <= prepare_tag;
+        update_row <= prepare_row;
         if (loop) begin
             update_word <= word_out;
             update_below <= below_out;
             update_hit <= hit_next;
         end else begin
-            update_word <= prep_word;
-            update_below <= prep_below;
-            update_hit <= prep_hit;
+            update_word <= prepare_word;
+            update_below <= prepare_below;
+            update_hit <= prepare_hit;
         end
     end
 

@@ -300,6 +300,10 @@ module sparrow_rrs #(
     wire [15:0] refs_left;
     wire        walker_urgent;
     wire [31:0] epoch_count;
+    wire        flip_allowed;
+
+    // A flip waits for the walker, the tracker's sweep and any swap in flight
+    assign flip_allowed = walker_done & ~sweep_busy & ~seq_busy;
 
     rrs_epoch u_epoch (
         .clk               (clk),
@@ -307,7 +311,7 @@ module sparrow_rrs #(
         .ref_seen          (c1_ref),
         .cfg_epoch_refs    (cfg_epoch_refs),
         .cfg_unswap_margin (cfg_unswap_margin),
-        .walker_done       (walker_done),
+        .walker_done       (flip_allowed),
         .ent_pull          (ent_pull_core),
         .ent_valid         (ent_valid),
         .ent_data          (ent_data),

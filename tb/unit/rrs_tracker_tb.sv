@@ -442,6 +442,17 @@ module rrs_tracker_tb;
         model_pops = 0;
         threshold = 19'd3;
         idle(2);
+        for (int n = 0; n < 5; n++)
+            spread[n] = $urandom;
+        for (int n = 0; n < 3; n++)
+            for (int k = 0; k < 3; k++)
+                send_next(spread[n]);
+        for (int k = 0; k < 3; k++) begin
+            send_next(spread[3]);
+            send_next(spread[4]);
+        end
+        stop();
+        compare_table("last free entry taken on consecutive crossings");
         for (int n = 0; n < 400; n++)
             send_next(pool[$urandom_range(0, 7)]);
         stop();

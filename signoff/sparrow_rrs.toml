@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------------------
+# sparrow_rrs.toml  Sign-off configuration of the row-swap engine
+# ------------------------------------------------------------------------------
+
+include = "signoff/sparrow_rrs.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/sparrow_rrs/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/sparrow_rrs/base/6_final.odb"
+gds   = "build/flow/results/asap7/sparrow_rrs/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["flow/sdc/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The project's own models write rather than OR, as the kit's documentation
+# of these macros describes
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { test_se = 0, test_mode = 0 }
+ports  = ["test_si*", "test_so*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
