@@ -84,30 +84,42 @@ cts route gds signoff:
 # Checks
 # ------------------------------------------------------------------------------
 
-CHECK_FLOORPLAN = $(OPENROAD) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = CHECK_SYNTH_DB=$(ORFS_RESULTS)/1_synth.odb $(OPENROAD) scripts/check_floorplan.tcl
+PLACED_DB      ?= $(ORFS_RESULTS)/3_place.odb
+CI_MODES        = flow func shift mbist
 
-.PHONY: check-floorplan check-floorplan-fails ci-checks ci-flow
+.PHONY: check-floorplan check-floorplan-fails ci-checks ci-checks-fail ci-flow
 check-floorplan: place
-	CHECK_DB=$(ORFS_RESULTS)/3_place.odb CHECK_SETTINGS=$(CONFIG) \
-	    $(CHECK_FLOORPLAN) | tee $(BUILD)/check_floorplan.log
+	CHECK_DB=$(PLACED_DB) CHECK_SETTINGS=$(CONFIG) $(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/check_floorplan.log
 
-# The check must reject a configuration whose outline is not 1.2:1
-check-floorplan-fails: place
-	@if CHECK_DB=$(ORFS_RESULTS)/3_place.odb \
-	    CHECK_SETTINGS=tests/cases/check_floorplan_bad_ratio.mk \
+# The check must reject settings whose outline is not 1.2:1
+check-floorplan-fails: gpl
+	@if CHECK_DB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=tests/cases/check_floorplan_bad_ratio.mk \
 	    $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
-	    echo "check_floorplan passed a bad configuration"; exit 1; \
-	else \
-	    grep "^FAIL" $(BUILD)/check_floorplan_bad.log; \
-	    echo "check_floorplan rejected the bad configuration, as expected"; \
+	    echo "check_floorplan passed a 1:1 outline setting"; exit 1; \
+	fi; \
+	if ! grep "^FAIL setting FLOORPLAN_RATIO" $(BUILD)/check_floorplan_bad.log; then \
+	    echo "check_floorplan failed, but not on the outline setting"; exit 1; \
 	fi
 
+# Constraints of every mode, macros and grid on the globally placed design,
+# then the floorplan check on it
 ci-checks: gpl
-	for mode in func shift mbist flow; do \
-	    CHECK_DB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=flow/sdc/$$mode.sdc \
-	    FLOW_DIR=$(CURDIR)/flow \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/ci_checks.tcl \
-	        2>&1 | tee $(BUILD)/ci_checks_$$mode.log; \
+	for mode in $(CI_MODES); do \
+	    CHECK_DB=$(CURDIR)/$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/flow/sdc/$$mode.sdc \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$mode; \
+	done
+	$(MAKE) --no-print-directory check-floorplan-fails
+	CHECK_DB=$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SETTINGS=$(CONFIG) $(CHECK_FLOORPLAN) 2>&1 | tee $(BUILD)/check_floorplan_gpl.log
+
+# The checks must stop on a name that matches nothing and on unconstrained
+# endpoints
+ci-checks-fail: gpl
+	for case in ci_unmatched ci_unconstrained; do \
+	    if CHECK_DB=$(CURDIR)/$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/tests/cases/$$case.sdc \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$case; then \
+	        echo "ci_checks passed $$case"; exit 1; \
+	    fi; \
 	done
 
 ci-flow: synth floorplan gpl ci-checks
@@ -135,3 +147,18 @@ model:
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+SIGNOFF_CONFIG = signoff/sparrow_rrs.toml
+
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-flow ci-early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+
+ci-early: gpl
+	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -244,9 +244,11 @@ cycle without an ACT and only while its macro's write queue is empty, and
 passes T2 to T4 like an update. The sweep visits set {k[1:0], k[9:2]} for
 k = 0 to 1,023, so consecutive operations use different macros.
 
-A restore operation enters T1 in the same way, ahead of the sweep. It carries
-the aggressor of a deferred swap and sets that row's count to the threshold,
-as a hit or as a miss under the replacement rule. The row's next ACT therefore
+A restore operation enters T1 in a cycle without an ACT, ahead of the sweep.
+It carries the aggressor of a deferred swap and sets that row's count to the
+threshold, as a hit or as a miss under the replacement rule, without a push.
+A restore whose read is cancelled by a full write queue enters again. The
+deferred request has left the swap request queue, so the row's next ACT
 raises its request again.
 
 Clear walk
@@ -307,9 +309,10 @@ that set. The move writes the new way before it clears the old one, so a
 lookup between the two writes still finds the entry. The reservation of both
 entries is then tried once more from the aggressor.
 
-If no reservation is possible, the swap is deferred. A restore operation puts
-the aggressor's count back at the threshold, DEFERRED counts up,
-STATUS.swap_deferred is set, and the walker goes ahead of new swaps.
+If no reservation is possible, the swap is deferred. Its request leaves the
+swap request queue, a restore operation puts the aggressor's count back at
+the threshold, DEFERRED counts up, STATUS.swap_deferred is set, and the
+walker goes ahead of new swaps while it has pairs to restore.
 
 Swap sequencer
 ==============

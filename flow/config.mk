@@ -81,8 +81,9 @@ export MACRO_ROWS_HALO_Y    = $(MACRO_HALO)
 export MACRO_CHANNEL        = 30
 export COPY_CHANNEL         = 35
 
-# Scan replacement keeps the reset synchronizers as they are
-export SCAN_EXCLUDE         = *u_rst_sync* *rrs_reset_sync*
+# Scan replacement keeps the reset synchronizer stages as they are. Their
+# distribution stages are plain flops and are scanned.
+export SCAN_EXCLUDE         = *u_rst_sync?sync_stage* *u_rst_reg_sync?sync_stage*
 export SCAN_CHAINS_CLK      = 16
 
 # ------------------------------------------------------------------------------
@@ -121,3 +122,4 @@ export MAX_ROUTING_LAYER    = M7
 
 # The SDC is read again once the tree is built, so port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/tcl/post_cts.tcl

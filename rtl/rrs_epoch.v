@@ -19,6 +19,7 @@ module rrs_epoch (
     output reg         seed_load,
     output reg  [63:0] seed,
     output reg         flip,
+    output reg         epoch_flip,
     output reg  [15:0] refs_left,
     output reg         walker_urgent,
     output reg  [31:0] epoch_count
@@ -79,7 +80,8 @@ module rrs_epoch (
     // ------------------------------------------------------------------------
 
     // The first value opens epoch 1 at once, so counts taken under the
-    // zero key are swept like those of any old epoch.
+    // zero key are swept like those of any old epoch. It rekeys like a
+    // flip, but epoch_flip marks only the flips that EPOCHS counts.
     always @(posedge clk) begin
         if (rst) begin
             key_valid <= 1'b0;
@@ -87,9 +89,11 @@ module rrs_epoch (
             epoch_key <= 64'd0;
             epoch_count <= 32'd0;
             flip <= 1'b0;
+            epoch_flip <= 1'b0;
             seed_load <= 1'b0;
         end else begin
             flip <= rekey;
+            epoch_flip <= flip_now;
             seed_load <= rekey;
             if (first_key) begin
                 key_valid <= 1'b1;

@@ -50,7 +50,13 @@ module rrs_req_in (
     wire hold_segment = hold_bank_valid & ((head_bank == hold_bank) | head_all_banks);
     wire hold_lock = lock_valid & head_act & (head_bank == lock_bank) & ((head_row == lock_row_a) | (head_row == lock_row_b));
     wire hold_act = act_hold_valid & head_act & (head_bank == act_hold_bank);
-    wire hold = hold_segment | hold_lock | hold_act | full;
+
+    // Two ACTs never enter C1 in consecutive cycles, so every other cycle
+    // leaves the RIT macros and the tracker free for maintenance.
+    reg  act_left;
+    wire hold_act_pair = head_act & act_left;
+
+    wire hold = hold_segment | hold_lock | hold_act | hold_act_pair | full;
 
     wire head_go = head_valid & ~hold & (~c1_valid | c1_ready);
 
@@ -67,7 +73,9 @@ module rrs_req_in (
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
             c1_valid <= 1'b0;
+            act_left <= 1'b0;
         end else begin
+            act_left <= head_go & head_act;
             ready <= ~block_ready & ~full & ~(head_valid_next & spare_valid_next);
             head_valid <= head_valid_next;
             spare_valid <= spare_valid_next;

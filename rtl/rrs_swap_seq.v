@@ -15,6 +15,7 @@ module rrs_swap_seq (
     input  wire        key_valid,
     input  wire        flip,
     input  wire        walker_urgent,
+    input  wire        walker_busy,
     input  wire        swq_valid,
     input  wire [4:0]  swq_bank,
     input  wire [16:0] swq_row,
@@ -140,7 +141,7 @@ module rrs_swap_seq (
 
     wire can_start = cfg_enable & init_done & ~mbist_active & key_valid;
     wire take_walker = can_start & unswap_valid & (deferred | walker_urgent | ~swq_valid);
-    wire take_swap = can_start & swq_valid & ~deferred & ~take_walker;
+    wire take_swap = can_start & swq_valid & ~(deferred & walker_busy) & ~take_walker;
 
     wire bank_ready = bank_idle[bank] & bank_quiet[bank];
     wire drained = (read_gap == 8'd0) & (write_gap == 9'd0);
@@ -253,7 +254,8 @@ module rrs_swap_seq (
             cap_base_load <= 1'b0;
             wr_base_load <= 1'b0;
 
-            if (flip)
+            // A deferral gives the walker priority only while it has work
+            if (flip || !walker_busy)
                 deferred <= 1'b0;
 
             // An operation is raised one cycle after the state that asks for
@@ -315,6 +317,7 @@ module rrs_swap_seq (
                         if (draws == 4'd15) begin
                             deferred <= 1'b1;
                             ev_swap_deferred <= 1'b1;
+                            swq_pop <= 1'b1;
                             state <= S_REST;
                         end
                     end else begin
@@ -339,6 +342,7 @@ module rrs_swap_seq (
                         end else if (draws == 4'd15) begin
                             deferred <= 1'b1;
                             ev_swap_deferred <= 1'b1;
+                            swq_pop <= 1'b1;
                             state <= S_REST;
                         end else begin
                             draws <= draws + 4'd1;
@@ -347,8 +351,8 @@ module rrs_swap_seq (
                     end
                 end
 
-                // The request stays at the head of the swap request queue
-                // while the swap is deferred.
+                // A deferred request leaves the queue, and the tracker puts
+                // the row's count back at the threshold.
                 S_RESERVE: begin
                     if (!op_sent) begin
                         op_valid <= 1'b1;
@@ -361,6 +365,7 @@ module rrs_swap_seq (
                         end else begin
                             deferred <= 1'b1;
                             ev_swap_deferred <= 1'b1;
+                            swq_pop <= 1'b1;
                             state <= S_REST;
                         end
                     end

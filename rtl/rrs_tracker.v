@@ -19,6 +19,9 @@ module rrs_tracker (
     output wire [4:0]    swq_bank,
     output wire [16:0]   swq_row,
     input  wire          swq_pop,
+    input  wire          restore_valid,
+    input  wire [4:0]    restore_bank,
+    input  wire [16:0]   restore_row,
     output wire          sweep_busy,
     input  wire          bist_active,
     input  wire          bist_ce,
@@ -76,6 +79,7 @@ module rrs_tracker (
     // read stage
     reg          read_valid;
     reg          read_act;
+    reg          read_restore;
     reg  [9:0]   read_set;
     reg  [11:0]  read_tag;
     reg  [21:0]  read_row;
@@ -83,6 +87,7 @@ module rrs_tracker (
     // data stage
     reg          data_valid;
     reg          data_act;
+    reg          data_restore;
     reg  [9:0]   data_set;
     reg  [11:0]  data_tag;
     reg  [21:0]  data_row;
@@ -92,6 +97,7 @@ module rrs_tracker (
     // prepare stage
     reg          prepare_valid;
     reg          prepare_act;
+    reg          prepare_restore;
     reg  [9:0]   prepare_set;
     reg  [11:0]  prepare_tag;
     reg  [21:0]  prepare_row;
@@ -103,6 +109,7 @@ module rrs_tracker (
     // update stage
     reg          update_valid;
     reg          update_act;
+    reg          update_restore;
     reg  [9:0]   update_set;
     reg  [11:0]  update_tag;
     reg  [21:0]  update_row;
@@ -163,35 +170,74 @@ module rrs_tracker (
     end
 
     // ------------------------------------------------------------------------
+    // Restore request
+    // ------------------------------------------------------------------------
+
+    // The aggressor of a deferred swap is held here until its operation
+    // passes the read stage. A cancelled read issues it again.
+    reg        restore_pending;
+    reg [21:0] restore_key;
+    wire       restore_issued;
+
+    // A flip drops every operation hashed under the old key, so a restore
+    // caught in the pipeline is issued again under the new one.
+    wire restore_dropped;
+
+    assign restore_dropped = flip & ((read_valid & read_restore) | (data_valid & data_restore) | (prepare_valid & prepare_restore) | (update_valid & update_restore));
+
+    always @(posedge clk) begin
+        if (flush) begin
+            restore_pending <= 1'b0;
+        end else if (restore_valid || restore_dropped) begin
+            restore_pending <= 1'b1;
+        end else if (restore_issued) begin
+            restore_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (restore_valid) begin
+            restore_key <= {restore_bank, restore_row};
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Hash stage
     // ------------------------------------------------------------------------
 
     wire [21:0] act_hash;
+    wire [21:0] op_key;
     wire        act_take;
+    wire        restore_take;
     wire        sweep_take;
+
+    assign op_key = act_valid ? {act_bank, act_row} : restore_key;
 
     rrs_hash u_hash (
         .key   (epoch_key),
-        .value ({act_bank, act_row}),
+        .value (op_key),
         .hash  (act_hash)
     );
 
+    // A restore goes ahead of the sweep in a cycle without an ACT
     assign act_take = act_valid & running;
-    assign sweep_take = ~act_valid & running & sweep_active & (sweep_load <= 3'd1);
+    assign restore_take = ~act_valid & running & restore_pending & ~restore_valid & ~(read_valid & read_restore);
+    assign sweep_take = ~act_valid & ~restore_take & running & sweep_active & (sweep_load <= 3'd1);
 
     always @(posedge clk) begin
         if (flush) begin
             read_valid <= 1'b0;
         end else begin
-            read_valid <= act_take | sweep_take;
+            read_valid <= act_take | restore_take | sweep_take;
         end
     end
 
     always @(posedge clk) begin
-        read_act <= act_take;
-        read_row <= {act_bank, act_row};
+        read_act <= act_take | restore_take;
+        read_restore <= restore_take;
+        read_row <= op_key;
         read_tag <= act_hash[21:10];
-        if (act_take) begin
+        if (act_take || restore_take) begin
             read_set <= act_hash[9:0];
         end else begin
             read_set <= sweep_set;
@@ -270,6 +316,8 @@ module rrs_tracker (
         end
     end
 
+    assign restore_issued = read_valid & read_restore & ~read_cancel;
+
     // forward capture from the write stage and the queue
     reg [255:0] queue_forward;
 
@@ -293,6 +341,7 @@ module rrs_tracker (
 
     always @(posedge clk) begin
         data_act <= read_act & ~flip;
+        data_restore <= read_restore & ~flip;
         data_set <= read_set;
         data_tag <= read_tag;
         data_row <= read_row;
@@ -433,6 +482,7 @@ module rrs_tracker (
 
     always @(posedge clk) begin
         prepare_act <= data_act & ~flip;
+        prepare_restore <= data_restore & ~flip;
         prepare_set <= data_set;
         prepare_tag <= data_tag;
         prepare_row <= data_row;
@@ -529,7 +579,7 @@ module rrs_tracker (
             zero[w] = ~live[w] | ~(|level[19 * w +: 19]);
             tag_next[w] = (update_word[32 * w + 19 +: 12] == prepare_tag);
             level_plus_one[19 * w +: 19] = level[19 * w +: 19] + 19'd1;
-            at_limit[w] = limit_zero | (level[19 * w +: 19] >= limit_minus_one);
+            at_limit[w] = limit_zero | update_restore | (level[19 * w +: 19] >= limit_minus_one);
             limit_below[w] = (limit < level[19 * w +: 19]);
             below_limit[w] = (level[19 * w +: 19] < limit);
         end
@@ -608,7 +658,8 @@ module rrs_tracker (
     reg  [18:0] count_new;
     wire        push;
 
-    assign held = swq_full & ~duplicate;
+    // A restore lands on the threshold like an ACT that finds the queue full
+    assign held = (swq_full & ~duplicate) | update_restore;
 
     always @(*) begin : count_select
         integer w;
@@ -633,7 +684,7 @@ module rrs_tracker (
         end
     end
 
-    assign push = update_valid & crossing & ~swq_full & ~duplicate;
+    assign push = update_valid & crossing & ~swq_full & ~duplicate & ~update_restore;
 
     // Ways of another epoch are written back as zero, so every write also
     // sweeps its own set.
@@ -734,6 +785,7 @@ module rrs_tracker (
 
     always @(posedge clk) begin
         update_act <= prepare_act & ~flip;
+        update_restore <= prepare_restore & ~flip;
         update_set <= prepare_set;
         update_tag <= prepare_tag;
         update_row <= prepare_row;

@@ -157,6 +157,7 @@ module sparrow_rrs #(
     wire         ev_swap_commit;
     wire         ev_unswap_commit;
     wire         flip;
+    wire         epoch_flip;
     wire [13:0]  rit_entries;
     wire [415:0] mbist_misr;
     wire [12:0]  mbist_fail_map;
@@ -203,7 +204,7 @@ module sparrow_rrs #(
         .ev_swap_deferred  (ev_swap_deferred),
         .ev_swap_commit    (ev_swap_commit),
         .ev_unswap_commit  (ev_unswap_commit),
-        .ev_flip           (flip),
+        .ev_flip           (epoch_flip),
         .rit_entries       (rit_entries),
         .mbist_misr        (mbist_misr),
         .mbist_fail_map    (mbist_fail_map)
@@ -321,6 +322,7 @@ module sparrow_rrs #(
         .seed_load         (seed_load),
         .seed              (seed),
         .flip              (flip),
+        .epoch_flip        (epoch_flip),
         .refs_left         (refs_left),
         .walker_urgent     (walker_urgent),
         .epoch_count       (epoch_count)
@@ -392,28 +394,31 @@ module sparrow_rrs #(
     wire        swq_pop;
 
     rrs_tracker u_tracker (
-        .clk         (clk),
-        .rst         (rst),
-        .init_start  (mbist_finished),
-        .init_done   (trk_init_done),
-        .act_valid   (c1_act),
-        .act_bank    (c1_bank),
-        .act_row     (c1_row),
-        .epoch_bit   (epoch_bit),
-        .epoch_key   (epoch_key),
-        .flip        (flip),
-        .threshold   (cfg_threshold),
-        .swq_valid   (swq_valid),
-        .swq_bank    (swq_bank),
-        .swq_row     (swq_row),
-        .swq_pop     (swq_pop),
-        .sweep_busy  (sweep_busy),
-        .bist_active (mbist_active),
-        .bist_ce     (bist_ce),
-        .bist_we     (bist_we),
-        .bist_addr   (bist_addr),
-        .bist_wdata  (bist_wdata),
-        .bist_rdata  (trk_bist_rdata)
+        .clk           (clk),
+        .rst           (rst),
+        .init_start    (mbist_finished),
+        .init_done     (trk_init_done),
+        .act_valid     (c1_act),
+        .act_bank      (c1_bank),
+        .act_row       (c1_row),
+        .epoch_bit     (epoch_bit),
+        .epoch_key     (epoch_key),
+        .flip          (flip),
+        .threshold     (cfg_threshold),
+        .swq_valid     (swq_valid),
+        .swq_bank      (swq_bank),
+        .swq_row       (swq_row),
+        .swq_pop       (swq_pop),
+        .restore_valid (ev_swap_deferred),
+        .restore_bank  (lock_bank),
+        .restore_row   (lock_row_a),
+        .sweep_busy    (sweep_busy),
+        .bist_active   (mbist_active),
+        .bist_ce       (bist_ce),
+        .bist_we       (bist_we),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .bist_rdata    (trk_bist_rdata)
     );
 
     // -------------------------------------------------------------------------
@@ -595,6 +600,7 @@ module sparrow_rrs #(
         .key_valid         (key_valid),
         .flip              (flip),
         .walker_urgent     (walker_urgent),
+        .walker_busy       (walker_busy),
         .swq_valid         (swq_valid),
         .swq_bank          (swq_bank),
         .swq_row           (swq_row),

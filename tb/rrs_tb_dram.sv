@@ -83,7 +83,7 @@ module rrs_tb_dram
     logic [4:0] bank;
     int         beat;
     beat_job_t  job;
-    bank = cmd[8:4];
+    bank = {cmd[6:4], cmd[8:7]};
     beat = first_beat(cmd[36:26]);
     case (cmd[3:0])
       CMD_ACT: open_row[bank] = cmd[25:9];

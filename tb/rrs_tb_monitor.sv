@@ -142,7 +142,7 @@ module rrs_tb_monitor
     logic [16:0] row;
     string       why;
     code = cmd[3:0];
-    bank = cmd[8:4];
+    bank = {cmd[6:4], cmd[8:7]};
     row = cmd[25:9];
 
     if (code < CMD_ACT || code > CMD_PRE)

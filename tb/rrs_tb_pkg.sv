@@ -21,11 +21,11 @@ package rrs_tb_pkg;
 
   function automatic logic [79:0] make_req(logic [3:0] cmd, logic [4:0] bank, logic [16:0] row,
                                            logic [10:0] col, logic [42:0] pass);
-    return {pass, col, row, bank, cmd};
+    return {pass, col, row, bank[1:0], bank[4:2], cmd};
   endfunction
 
   function automatic logic [3:0]  req_cmd(logic [79:0] r);  return r[3:0];   endfunction
-  function automatic logic [4:0]  req_bank(logic [79:0] r); return r[8:4];   endfunction
+  function automatic logic [4:0]  req_bank(logic [79:0] r); return {r[6:4], r[8:7]}; endfunction
   function automatic logic [16:0] req_row(logic [79:0] r);  return r[25:9];  endfunction
   function automatic logic [10:0] req_col(logic [79:0] r);  return r[36:26]; endfunction
   function automatic logic [42:0] req_pass(logic [79:0] r); return r[79:37]; endfunction

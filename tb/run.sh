@@ -42,15 +42,17 @@ failed=0
 for test in workload latency swap capacity epoch regs mbist reset_core reset_reg resets_min timing stall; do
   start=$(date +%s.%N)
   timeout 120 "$build/obj/sparrow_rrs_tb" +test=$test +period_ns=1 > "$build/$test.log" 2>&1
+  status=$?
   end=$(date +%s.%N)
-  last=$(tail -1 "$build/$test.log")
+  # Verilator ends the log with its own report lines, which start with "- "
+  last=$(grep -v '^- ' "$build/$test.log" | tail -1)
   seconds=$(echo "$end - $start" | bc)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$test.log"; then
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$build/$test.log"; then
     passed=$((passed + 1))
     printf '%-12s PASS %6.2f s\n' "$test" "$seconds"
   else
     failed=$((failed + 1))
-    printf '%-12s FAIL %6.2f s  %s\n' "$test" "$seconds" "$(grep -m1 'BENCH FAIL' "$build/$test.log")"
+    printf '%-12s FAIL %6.2f s  %s\n' "$test" "$seconds" "$(grep -m1 'BENCH FAIL' "$build/$test.log" || echo "exit status $status, last line: $last")"
   fi
 done
 echo "$passed passed, $failed failed"

@@ -421,8 +421,11 @@ module sparrow_rrs_tb;
     sched_mode = MODE_DIRECTED;
     wait_quiet();
     if (!core_in_reset) begin
-      // copies in flight finish before the rows are compared
+      // copies in flight finish before the rows are compared; a segment
+      // starts only in a closed bank, so the scheduler closes every bank
       reg_write(8'h01, 0);
+      push_intent(I_PREA);
+      wait_quiet();
       wait_engine_idle();
       start = cycle;
       while (copy_running) begin

@@ -499,6 +499,8 @@ task automatic run_epoch();
       break;
     end
     hammer(rows[i][21:17], rows[i][16:0], 1);
+    // the model counts an ACT at its acceptance
+    wait_quiet();
   end
   wait_quiet();
   if (pushed_at < 0)

@@ -16,7 +16,7 @@ source $sdc_dir/clocks.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_se]
 source $sdc_dir/mbist_flag.sdc
-set_case_analysis 0 $mbist_active
+set_case_analysis $mbist_off $mbist_active
 
 # ------------------------------------------------------------------------------
 # Ports

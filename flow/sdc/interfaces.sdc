@@ -79,7 +79,10 @@ set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk]
 
 # The resets assert asynchronously and release through rrs_reset_sync, and
 # test_mbist passes rrs_sync, so each is bounded to one core cycle for setup
-# and has no hold relation.
+# and has no hold relation. The zero input delay only gives the pin an
+# arrival, without which the bound would time nothing.
 set async_inputs [get_ports {rst_n rst_reg_n test_mbist}]
+set_input_delay 0 {*}$core_clock [get_ports {rst_n test_mbist}]
+set_input_delay 0 {*}$reg_clock  [get_ports rst_reg_n]
 set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs

@@ -4,8 +4,8 @@
 
 # The register is `active` in u_mbist. It is found among the registers by
 # name, so a netlist that lacks it stops here instead of matching nothing.
-# Synthesis maps it to a QN-only flop with an inverted D, so QN carries the
-# register's own value.
+# A QN-only flop stores the register's value and drives its complement, so
+# on QN the case values are inverted.
 set mbist_active {}
 foreach register [all_registers -cells] {
     if {[regexp {^u_mbist[./]active(\$|_reg|$)} [get_full_name $register]]} {
@@ -15,3 +15,7 @@ foreach register [all_registers -cells] {
 if {[llength $mbist_active] != 1} {
     error "mbist_flag.sdc: expected one output pin of u_mbist active, found [llength $mbist_active]"
 }
+
+set inverted  [expr {[get_property [lindex $mbist_active 0] lib_pin_name] eq "QN"}]
+set mbist_off [expr {$inverted ? 1 : 0}]
+set mbist_on  [expr {$inverted ? 0 : 1}]

@@ -113,8 +113,11 @@ puts [format "macro_place: tables end at x %.2f, window column %.2f um wide, cop
 # Halos
 # ------------------------------------------------------------------------------
 
+# The halo is kept on each instance, beside the rows that tapcell cuts
+# around it, so that later stages and the floorplan check see it.
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 foreach group [dict keys $found] {
     foreach inst [dict values [dict get $found $group]] {
-        set_macro_halo -macro_name [$inst getName] -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO)]
+        odb::dbBox_create $inst $halo $halo $halo $halo
     }
 }

@@ -27,14 +27,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 25.0 -offset 5.0
 
-# Bump mesh. Each bump column and row carries a VDD strap 4 um before its
-# centre and a VSS strap 4 um after it, both under the 16 um pad, because
-# the bumps alternate VDD and VSS along every column and row. Bumps count
-# from the die corner and strap offsets from the core corner.
+# Bump mesh. Each bump column and row carries a strap of each net 4 um
+# either side of its centre, both under the 16 um pad, because the bumps
+# alternate VDD and VSS along every column and row. Bumps count from the die
+# corner, and a strap's offset gives the centre of the first strap of its
+# pair from the core corner.
 set mesh_width   1.6
 set mesh_spacing [expr {8.0 - $mesh_width}]
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set mesh_offset  [expr {$::env(BUMP_OFFSET) - 4.0 - $mesh_width / 2 - $core_x}]
+set mesh_offset  [expr {$::env(BUMP_OFFSET) - 4.0 - $core_x}]
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch $::env(BUMP_PITCH) -offset $mesh_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \

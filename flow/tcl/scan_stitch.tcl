@@ -139,6 +139,31 @@ proc ::output_net {inst} {
     return $net
 }
 
+# A net left without loads goes, with its tie or buffer driver, and so on
+# upstream
+proc ::remove_dangling {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads} return
+        set upstream "NULL"
+        if {$driver ne ""} {
+            set master [[$driver getMaster] getName]
+            if {[regexp {^(BUF|HB)} $master]} {
+                set upstream [[$driver findITerm A] getNet]
+            } elseif {![string match TIE* $master]} {
+                return
+            }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
 set index 0
 foreach entry $chains {
     lassign $entry domain chain
@@ -156,21 +181,11 @@ foreach entry $chains {
         set net [output_net $inst]
     }
 
-    # The port was tied low until now
+    # The port was tied low until now, through a buffer in most netlists
     set tie_net [$scan_out getNet]
     $scan_out disconnect
     $scan_out connect $net
-    if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-        set loads 0
-        set ties {}
-        foreach iterm [$tie_net getITerms] {
-            if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] } else { incr loads }
-        }
-        if {$loads == 0} {
-            foreach tie $ties { odb::dbInst_destroy $tie }
-            odb::dbNet_destroy $tie_net
-        }
-    }
+    remove_dangling $tie_net
 
     utl::info FLW 924 "scan_stitch: chain $index on $domain, [llength $chain] flops"
     incr index

@@ -60,6 +60,7 @@ module rrs_req_in_tb;
     integer     previous_full;
     integer     held_cycles;
     integer     moved;
+    integer     act_moved;
 
     // The specification's holds, written from the request fields.
     function automatic integer must_hold(input [79:0] request);
@@ -79,6 +80,8 @@ module rrs_req_in_tb;
             if (act_hold_valid && cmd == 1 && bank == act_hold_bank)
                 result = 1;
             if (full)
+                result = 1;
+            if (act_moved && cmd == 1)
                 result = 1;
             must_hold = result;
         end
@@ -131,6 +134,7 @@ module rrs_req_in_tb;
             previous_full = full;
             @(posedge clk);
             #1;
+            act_moved = expect_move && accepted[entered_count % 65536][3:0] == 4'd1;
             if (expect_move) begin
                 if (c1_valid !== 1'b1 || c1_req !== accepted[entered_count % 65536]) begin
                     errors = errors + 1;
@@ -178,6 +182,7 @@ module rrs_req_in_tb;
             entered_count = 0;
             previous_block = 1;
             previous_full = 0;
+            act_moved = 0;
         end
     endtask
 
@@ -198,7 +203,8 @@ module rrs_req_in_tb;
         act_hold_bank = 5'd0;
         reset_all;
 
-        // Full rate: one request a cycle, ready never drops
+        // Full rate: one request a cycle, ready never drops, no two ACTs
+        // in consecutive cycles
         sch_valid = 1'b1;
         sch_req = make_request(0);
         cycle_check;
@@ -206,6 +212,8 @@ module rrs_req_in_tb;
         for (i = 0; i < 1000; i = i + 1) begin
             sch_valid = 1'b1;
             sch_req = make_request(0);
+            if (sch_req[3:0] == 4'd1 && accepted[(accepted_count - 1) % 65536][3:0] == 4'd1)
+                sch_req[3:0] = 4'd2;
             if (sch_ready !== 1'b1) begin
                 errors = errors + 1;
                 $display("ERROR ready low at full rate");

@@ -68,6 +68,7 @@ module rrs_swap_seq_tb;
     reg          cfg_enable;
     reg          flip;
     reg          walker_urgent;
+    reg          walker_busy;
 
     wire         c1_valid;
     wire [79:0]  c1_req;
@@ -216,6 +217,7 @@ module rrs_swap_seq_tb;
         .key_valid         (1'b1),
         .flip              (flip),
         .walker_urgent     (walker_urgent),
+        .walker_busy       (walker_busy),
         .swq_valid         (swq_valid),
         .swq_bank          (swq_bank),
         .swq_row           (swq_row),
@@ -859,6 +861,7 @@ module rrs_swap_seq_tb;
         cfg_enable = 1'b0;
         flip = 1'b0;
         walker_urgent = 1'b0;
+        walker_busy = 1'b0;
         swq_valid = 1'b0;
         swq_bank = SWAP_BANK;
         swq_row = ROW_A;
@@ -937,11 +940,11 @@ module rrs_swap_seq_tb;
         swq_valid = 1'b1;
         wait (deferrals == 1);
         wait_cycles(40);
-        if (pops != 0 || !deferred || busy || !swq_valid)
-            fail("deferred swap did not keep its request");
-        flip = 1'b1;
-        wait_cycles(1);
-        flip = 1'b0;
+        if (pops != 1 || deferred || busy || swq_valid)
+            fail("deferred swap request not handed back to the tracker");
+
+        // the row's next ACT raises the request again
+        swq_valid = 1'b1;
 
         wait (lock_valid && u_seq.state == 4'd5);
         partner = lock_row_b;
@@ -957,8 +960,8 @@ module rrs_swap_seq_tb;
         $display("cycle %0d: swap committed after %0d cycles, %0d beats written", cycle, cycle - start, beats_written);
         if (expected_next != expected_count)
             fail("swap ended before its last command");
-        if (pops != 1)
-            fail("swap request not popped once");
+        if (pops != 2)
+            fail("swap request not popped once per attempt");
         check_rows(ROW_A, partner, partner, ROW_A);
 
         wait (script_next == script_count);

@@ -26,6 +26,9 @@ module rrs_tracker_tb;
     wire  [4:0]    swq_bank;
     wire  [16:0]   swq_row;
     logic          swq_pop;
+    logic          restore_valid;
+    logic [4:0]    restore_bank;
+    logic [16:0]   restore_row;
     wire           sweep_busy;
     logic          bist_active;
     logic          bist_ce;
@@ -35,28 +38,31 @@ module rrs_tracker_tb;
     wire  [1023:0] bist_rdata;
 
     rrs_tracker dut (
-        .clk         (clk),
-        .rst         (rst),
-        .init_start  (init_start),
-        .init_done   (init_done),
-        .act_valid   (act_valid),
-        .act_bank    (act_bank),
-        .act_row     (act_row),
-        .epoch_bit   (epoch_bit),
-        .epoch_key   (epoch_key),
-        .flip        (flip),
-        .threshold   (threshold),
-        .swq_valid   (swq_valid),
-        .swq_bank    (swq_bank),
-        .swq_row     (swq_row),
-        .swq_pop     (swq_pop),
-        .sweep_busy  (sweep_busy),
-        .bist_active (bist_active),
-        .bist_ce     (bist_ce),
-        .bist_we     (bist_we),
-        .bist_addr   (bist_addr),
-        .bist_wdata  (bist_wdata),
-        .bist_rdata  (bist_rdata)
+        .clk           (clk),
+        .rst           (rst),
+        .init_start    (init_start),
+        .init_done     (init_done),
+        .act_valid     (act_valid),
+        .act_bank      (act_bank),
+        .act_row       (act_row),
+        .epoch_bit     (epoch_bit),
+        .epoch_key     (epoch_key),
+        .flip          (flip),
+        .threshold     (threshold),
+        .swq_valid     (swq_valid),
+        .swq_bank      (swq_bank),
+        .swq_row       (swq_row),
+        .swq_pop       (swq_pop),
+        .restore_valid (restore_valid),
+        .restore_bank  (restore_bank),
+        .restore_row   (restore_row),
+        .sweep_busy    (sweep_busy),
+        .bist_active   (bist_active),
+        .bist_ce       (bist_ce),
+        .bist_we       (bist_we),
+        .bist_addr     (bist_addr),
+        .bist_wdata    (bist_wdata),
+        .bist_rdata    (bist_rdata)
     );
 
     integer errors = 0;
@@ -176,6 +182,33 @@ module rrs_tracker_tb;
         model_word[y[9:0]] = word;
     endfunction
 
+    // A restore sets the row's count to the threshold without a push
+    function automatic void model_restore(input logic [21:0] bank_row);
+        logic [21:0]  y;
+        logic [255:0] word;
+        int           level [8];
+        int           chosen;
+        y = row_hash(bank_row, model_key);
+        word = model_word[y[9:0]];
+        for (int w = 0; w < 8; w++) begin
+            if (word[32 * w + 31] != model_epoch)
+                word[32 * w +: 32] = '0;
+            level[w] = word[32 * w +: 19];
+        end
+        chosen = -1;
+        for (int w = 7; w >= 0; w--)
+            if (level[w] != 0 && word[32 * w + 19 +: 12] == y[21:10])
+                chosen = w;
+        if (chosen < 0) begin
+            chosen = 0;
+            for (int w = 1; w < 8; w++)
+                if (level[w] < level[chosen])
+                    chosen = w;
+        end
+        word[32 * chosen +: 32] = {model_epoch, y[21:10], threshold};
+        model_word[y[9:0]] = word;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Stimulus bookkeeping
     // ------------------------------------------------------------------------
@@ -241,6 +274,13 @@ module rrs_tracker_tb;
 
     task automatic stop();
         act_valid = 1'b0;
+    endtask
+
+    task automatic restore(input logic [21:0] bank_row);
+        restore_valid = 1'b1;
+        {restore_bank, restore_row} = bank_row;
+        @(negedge clk);
+        restore_valid = 1'b0;
     endtask
 
     // apply every ACT sent so far to the model
@@ -382,6 +422,9 @@ module rrs_tracker_tb;
         flip = 1'b0;
         threshold = 19'd5;
         swq_pop = 1'b1;
+        restore_valid = 1'b0;
+        restore_bank = '0;
+        restore_row = '0;
         bist_active = 1'b0;
         bist_ce = 1'b0;
         bist_we = 1'b0;
@@ -499,6 +542,38 @@ module rrs_tracker_tb;
         compare_table("one macro every cycle");
         compare_pops("one macro every cycle");
         $display("reads cancelled by queue pressure: %0d", cancels);
+
+        // restores of a counted row (hit) and of a new row (miss), the
+        // first one while ACTs of other sets arrive on every cycle; each
+        // row's next ACT raises its request again
+        rows_in_set(key_a, 10'd300, 2);
+        hot = found;
+        send(hot[0]);
+        send(hot[0]);
+        compare_table("before the restores");
+        compare_pops("before the restores");
+        rows_in_macro(key_a, 2'd2, 12);
+        spread = found;
+        for (int n = 0; n < 6; n++)
+            send_next(spread[n]);
+        restore_valid = 1'b1;
+        {restore_bank, restore_row} = hot[0];
+        for (int n = 6; n < 12; n++)
+            send_next(spread[n]);
+        restore_valid = 1'b0;
+        stop();
+        model_catch_up();
+        model_restore(hot[0]);
+        // one restore is held at a time, as the sequencer defers one swap
+        idle(2);
+        restore(hot[1]);
+        model_restore(hot[1]);
+        compare_table("restore");
+        check(popped.size() == 0, "restore raised a request");
+        send(hot[0]);
+        send(hot[1]);
+        compare_table("ACTs after the restores");
+        compare_pops("ACTs after the restores");
 
         // restart of the clear walk
         @(negedge clk);
