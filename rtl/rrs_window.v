@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module rrs_window #(
-    parameter HAZARD_DEPTH = 32
+    parameter HAZARD_DEPTH = 18
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -305,6 +305,14 @@ module rrs_window #(
     // Slot 0
     // -------------------------------------------------------------------------
 
+    // An engine ACT or CAS yields while a forwarded command waits at the head,
+    // so that slot 1 never pushes a stalled forwarded command further out.
+    wire s1_timing_ok;
+    wire s1_yields;
+
+    assign s1_yields = ((s1_cmd == CMD_ACT) | is_cas(s1_cmd)) & head_valid & ~s0_ok;
+    assign s1_ok = s1_timing_ok & ~s1_yields;
+
     rrs_timing u_timing (
         .clk            (clk),
         .rst            (rst),
@@ -331,7 +339,7 @@ module rrs_window #(
         .s1_valid       (s1_valid),
         .s1_cmd         (s1_cmd),
         .s1_bank        (s1_bank),
-        .s1_ok          (s1_ok),
+        .s1_ok          (s1_timing_ok),
         .s1_issue       (s1_issue),
         .bank_idle      (bank_idle),
         .bank_open      ()

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module sparrow_rrs #(
-    parameter HAZARD_DEPTH = 32
+    parameter HAZARD_DEPTH = 18
 ) (
     input          clk,
     input          clk_reg,
