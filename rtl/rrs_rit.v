@@ -755,7 +755,10 @@ module rrs_rit (
                 end
 
                 ST_EDIT: begin
-                    edit_word[{edit_way, 5'd0} +: 32] <= edit_entry;
+                    // A shifted mask rather than an indexed part-select: Verilator misreads
+                    // the out-of-range select that Yosys writes for the latter.
+                    edit_word <= (edit_word & ~({224'd0, 32'hffff_ffff} << {edit_way, 5'd0}))
+                               | ({224'd0, edit_entry} << {edit_way, 5'd0});
                     state <= ST_WRITE;
                 end
 

@@ -23,9 +23,12 @@ source $sdc_dir/interfaces.sdc
 # Test controls
 # ------------------------------------------------------------------------------
 
-# test_mode and test_se stay free here, so that placement and repair see the
-# shift paths at the core clock and hold is repaired on them. The sign-off
-# modes hold both by case analysis.
-set test_controls [get_ports {test_mode test_se}]
-set_input_delay {*}$core_clock -max $test_delay $test_controls
-set_input_delay {*}$core_clock -min 0           $test_controls
+# test_se stays free here, so that placement and repair see the shift paths
+# at the core clock and hold is repaired on them. test_mode only switches the
+# reset synchronizers to their pins, so it is held at 0: left free it makes
+# paths from the reset pins through the bypass to every gated output, which
+# exist in no mode at the core clock. The sign-off modes hold both by case
+# analysis.
+set_case_analysis 0 [get_ports test_mode]
+set_input_delay {*}$core_clock -max $test_delay [get_ports test_se]
+set_input_delay {*}$core_clock -min 0           [get_ports test_se]

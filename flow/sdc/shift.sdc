@@ -16,6 +16,11 @@ source $sdc_dir/clocks.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_se]
 
+# Both resets are held inactive while the chains shift. With test_mode set
+# the reset pins bypass their synchronizers, so a free reset would make a
+# combinational path from the pin to every output that the reset gates.
+set_case_analysis 1 [get_ports {rst_n rst_reg_n}]
+
 # ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------

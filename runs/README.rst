@@ -1,0 +1,49 @@
+===================
+Implementation runs
+===================
+
+1. Runs
+=======
+
+Each row is one run of the flow from a clean synthesis. Slack is at the SS
+corner, from the project's own OpenSTA report on the run's database with
+placement parasitics and ideal clocks (``scripts/report_timing.tcl``). Hold, routing overflow and DRC are
+given once the run reaches the stage that judges them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS func / mbist (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells and macros)
+   * - r01
+     - c219b69 with uncommitted unit edits
+     - pin placement (stopped)
+     - -408 before repair
+     - not read
+     - not judged
+     - not run
+     - not run
+     - 37,909 (synthesis)
+   * - r02
+     - a879dd4
+     - detailed placement
+     - +44 / +44
+     - 0 / 0
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 38,694 (56% of the core)
+
+2. Records
+==========
+
+- ``r01_first_synthesis.rst``: first synthesis, cell count and hazard depth.
+- ``r02_trial_placement.rst``: the trial netlist placed on the designed
+  floorplan.
