@@ -158,7 +158,7 @@ SIGNOFF_CONFIG = signoff/sparrow_rrs.toml
 ci: ci-signoff ci-flow ci-early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci-early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -27,7 +27,11 @@ test or run that covers it.
      - serious
      - The bank is owned only during a copy segment, which starts with the
        bank closed, ``t_rp`` met and no request to it outstanding.
-     - ``make model``, ``+test=swap``
+     - ``make model``. ``+test=swap`` sweeps an ACT, RD and PRE to the bank
+       across the start of segment 1, decided on a PRE and on a RD's
+       window, and the monitor checks in every run that no scheduler
+       command reaches a segment's bank and that no segment starts within
+       ``hazard_cycles`` of a RD or WR to its bank
    * - Forwarded commands not timed
      - A forwarded RD one cycle after an engine WR leaves 20 nCK after it,
        against a write-to-read spacing of over 68 nCK.
@@ -42,14 +46,22 @@ test or run that covers it.
      - serious
      - Both ways are reserved before the claim, with at most one resident
        moved. Otherwise the swap is deferred and the walker goes first.
-     - Reference model fill test, ``+test=capacity``
+     - Reference model fill test. ``+test=capacity`` checks each
+       placement and the deferral point against the placement rules and
+       activates the moved resident every other cycle during its move. Only
+       one move occurs before the first deferral, so one phase of that
+       sweep is covered
    * - Claim stops the input
      - A request to a claimed bank blocks the other 31 banks for a whole
        swap, about 26 requests per 1,000 cycles.
      - serious
      - Requests to the bank wait only while a segment runs. Only ACTs to the
        two claimed rows wait from claim to commit.
-     - ``+test=stall``, ``+test=workload``
+     - ``+test=swap`` sweeps an ACT to the aggressor across the claim, ACTs
+       to both rows across the release and writes to both rows after
+       segment 2, and the monitor checks in every run that no ACT to a
+       locked row leaves during a copy. ``+test=workload`` measures the
+       rate
    * - Window residency
      - With every request kept to ``hazard_cycles`` after issue, depth 16
        gives about 0.76 requests per cycle, and tWR in the window needs 51
@@ -107,28 +119,38 @@ test or run that covers it.
      - serious
      - The checker and the bench's monitor measure every spacing in nCK,
        with slot 1 at 4t+2.
-     - ``+test=timing``, protocol monitor
+     - ``+test=timing``, protocol monitor. ``+test=latency`` offers a RD
+       one to four cycles after an ACT to the same bank and to another
+       bank and checks the physical row
    * - Busy bank starves a claimed swap
      - Alternating ACTs to two other rows of the claimed bank keep it open
        whenever ``t_rp`` is met, so a segment starts only after a REF.
      - serious
      - After ``seg_wait`` cycles, ACTs to the bank wait until the segment
        starts, while RD, WR and PRE flow.
-     - ``+test=swap``
+     - ``+test=swap`` alternates ACTs to two other rows of the claimed
+       bank, each ``t_rp`` after the PRE, and bounds the swap by the whole
+       swap time plus six times ``seg_wait`` and the bank's drain, plus 64
+       cycles
    * - Replacement discards counts
      - Two rows that evict each other in a full set each restart at 1 and
        never reach the threshold.
      - serious
      - A replacing entry takes the evicted count plus 1, and a request sets
        the count to the lowest of the other ways.
-     - Reference model, ``+test=swap``
+     - Reference model. ``+test=latency`` alternates two rows in the last
+       way of a set whose other seven ways stay below the threshold, and
+       checks that the predicted row is swapped at the predicted ACT and
+       not before
    * - Single epoch bit revives counts
      - A set untouched for one epoch reads as valid two epochs later, with
        old counts under a discarded key.
      - serious
      - The tracker sweeps every set after each flip, and the flip waits for
        the sweep.
-     - ``+test=epoch``
+     - ``+test=epoch`` fills a set one ACT short of the threshold, and after
+       the second flip under the same key a row of that set must take the
+       whole threshold again before it is swapped
    * - Stall of a whole swap
      - An ACT to a claimed row holds the input, REF included, until the
        commit, far longer than one segment.
@@ -136,7 +158,12 @@ test or run that covers it.
      - The longest stall is stated as one whole swap, 4,228 cycles at the
        reset timing. The scheduler's time-outs and refresh margin must cover
        it.
-     - ``+test=stall``
+     - ``+test=stall`` holds an ACT to the aggressor from the claim and
+       checks that ``sch_ready`` stays low for at least a whole swap and at
+       most the whole swap, 64 cycles and the bank's drain
 
-None of the bench runs, models or flow runs named above has been run on the
-design yet.
+The bench runs named above pass on the design. The models and the flow
+runs have not been run on it yet. A claim that lets one ACT to the
+aggressor pass in the claim cycle still issues that ACT before segment 1,
+so the sweep at the claim sees only the order and the data at the ports,
+not the exact claim cycle.

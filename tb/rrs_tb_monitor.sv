@@ -23,10 +23,13 @@ module rrs_tb_monitor
   int          last_col;
   longint      commands_slot0 = 0;
   longint      commands_slot1 = 0;
+  longint      last_cas_shown [32];
 
   initial
-    for (int b = 0; b < 32; b++)
+    for (int b = 0; b < 32; b++) begin
       forwarded_row[b] = 0;
+      last_cas_shown[b] = NEVER;
+    end
 
   // ---------------------------------------------------------------------------
   // Slot 0, forwarded commands
@@ -40,6 +43,12 @@ module rrs_tb_monitor
     string       why;
     code = req_cmd(cmd);
     bank = req_bank(cmd);
+
+    // the bank of a running segment is the engine's own
+    if (segment_open && (code == CMD_PREA || code == CMD_REF
+                         || (code >= CMD_ACT && code <= CMD_PRE && bank == swap_bank)))
+      fail($sformatf("slot 0 %s bank %0d while segment %0d of bank %0d runs", cmd_name(code), bank,
+                     segment_index + 1, swap_bank));
 
     if (accepted_queue.size() == 0)
       fail($sformatf("slot 0 %s bank %0d with no request outstanding", cmd_name(code), bank));
@@ -57,6 +66,14 @@ module rrs_tb_monitor
     if (req_row(cmd) != expect_row)
       fail($sformatf("slot 0 %s bank %0d row 0x%05h, expected 0x%05h (logical 0x%05h)", cmd_name(code), bank,
                      req_row(cmd), expect_row, req_row(entry.req)));
+    // ACTs to either row of the pair wait from the claim to the commit
+    if (code == CMD_ACT && copy_running && bank == swap_bank
+        && (req_row(entry.req) == swap_row_a || (segment_index > 0 && req_row(entry.req) == swap_row_p)))
+      fail($sformatf("slot 0 ACT to locked row 0x%05h of bank %0d during segment %0d", req_row(entry.req), bank,
+                     segment_index + 1));
+    if (code == CMD_RD || code == CMD_WR)
+      last_cas_shown[bank] = cycle;
+
     if (code == CMD_ACT) begin
       forwarded_row[bank] = req_row(cmd);
       act_forward_cycle[{bank, req_row(entry.req)}] = cycle;
@@ -101,6 +118,7 @@ module rrs_tb_monitor
         fail($sformatf("segment %0d opens row 0x%05h, aggressor is 0x%05h", segment_index + 1, row, swap_row_a));
     end
     segment_open = 1;
+    segment_act_cycle[segment_index] = cycle;
     segments_seen++;
     rd_count = 0;
     wr_count = 0;
@@ -147,6 +165,12 @@ module rrs_tb_monitor
 
     if (code < CMD_ACT || code > CMD_PRE)
       fail($sformatf("slot 1 carries %s", cmd_name(code)));
+
+    // a segment starts only with no RD or WR to its bank outstanding
+    if (code == CMD_ACT && cycle - last_cas_shown[bank] < cfg_hazard_cycles)
+      fail($sformatf("segment ACT to bank %0d %0d cycles after a forwarded RD or WR, within hazard_cycles %0d",
+                     bank, cycle - last_cas_shown[bank], cfg_hazard_cycles));
+
     why = rank.check(code, bank, 4 * cycle + 2);
     if (why != "")
       fail($sformatf("slot 1 %s bank %0d row 0x%05h at nCK %0d: %s", cmd_name(code), bank, row, 4 * cycle + 2, why));
@@ -167,6 +191,7 @@ module rrs_tb_monitor
         if (rd_count != rd_target || wr_count != wr_target)
           fail($sformatf("segment %0d closed after %0d RDs and %0d WRs", segment_index + 1, rd_count, wr_count));
         segment_open = 0;
+        segment_pre_cycle[segment_index] = cycle;
         if (segment_index == 5) begin
           exchange_rows(swap_bank, swap_row_a, swap_row_p);
           copies_seen.push_back({swap_bank, swap_row_a});
@@ -181,6 +206,15 @@ module rrs_tb_monitor
     last_engine_cmd_cycle = cycle;
     commands_slot1++;
   endtask
+
+  // A scheduler WR changes the expected data when it is accepted, so a row
+  // check waits for every accepted request to the bank to leave
+  function automatic bit unforwarded_to(logic [4:0] bank);
+    foreach (accepted_queue[i])
+      if (req_bank(accepted_queue[i].req) == bank || req_cmd(accepted_queue[i].req) == CMD_PREA)
+        return 1;
+    return 0;
+  endfunction
 
   // Copy rows checked a few cycles after the last PRE, once the final write
   // beats have reached the DRAM model
@@ -201,7 +235,8 @@ module rrs_tb_monitor
         pending_due.push_back(cycle + cfg_wr_lat + 4);
       end
     end
-    while (pending_due.size() > 0 && pending_due[0] <= cycle && !core_in_reset) begin
+    while (pending_due.size() > 0 && pending_due[0] <= cycle && !core_in_reset
+           && !unforwarded_to(pending_pair[0][21:17])) begin
       logic [21:0] x, y;
       void'(pending_due.pop_front());
       x = pending_pair.pop_front();
@@ -217,8 +252,10 @@ module rrs_tb_monitor
     segment_open = 0;
     pending_pair.delete();
     pending_due.delete();
-    for (int b = 0; b < 32; b++)
+    for (int b = 0; b < 32; b++) begin
       forwarded_row[b] = 0;
+      last_cas_shown[b] = NEVER;
+    end
   end
 
 endmodule

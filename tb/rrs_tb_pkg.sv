@@ -330,6 +330,10 @@ package rrs_tb_pkg;
   // Aggressor of each copy, in order, for run checks
   logic [21:0] copies_seen [$];
 
+  // Slot-1 ACT and PRE cycles of each segment of the latest copy
+  longint      segment_act_cycle [6];
+  longint      segment_pre_cycle [6];
+
   `include "rrs_tb_timing.svh"
   `include "rrs_tb_tracker.svh"
 
@@ -349,7 +353,7 @@ package rrs_tb_pkg;
 
   intent_t intents [$];
 
-  typedef enum int {MODE_DIRECTED, MODE_RANDOM, MODE_WORKLOAD} sched_mode_t;
+  typedef enum int {MODE_DIRECTED, MODE_RANDOM, MODE_WORKLOAD, MODE_STREAM} sched_mode_t;
 
   sched_mode_t sched_mode = MODE_DIRECTED;
   logic [31:0] random_banks = 32'hFFFF_FFFF;
@@ -359,6 +363,13 @@ package rrs_tb_pkg;
   int          random_max_cas = 3;
   int          random_density = 100;
   bit          sched_pause = 0;
+
+  // Directed requests offered without the scheduler's own timing, so that
+  // the engine's checker has to delay them
+  bit          sched_untimed = 0;
+
+  // ACT stream over these rows, each bank closed again before its next ACT
+  logic [21:0] stream_rows [$];
 
   longint sched_sent = 0;
   longint sched_offered = 0;
@@ -388,6 +399,7 @@ package rrs_tb_pkg;
 
   // Slot-0 ACTs as forwarded, for ordering checks
   longint      act_forward_cycle [logic [21:0]];
+  longint      act_accept_cycle [logic [21:0]];
   longint      copy_done_cycle = 0;
 
   function automatic intent_t intent(intent_kind_t kind, int bank = 0, int row = 0, int col = 0, int count = 1);

@@ -92,7 +92,7 @@ module rrs_tb_scheduler
         void'(intents.pop_front());
         continue;
       end
-      if (cmd >= CMD_ACT && cmd <= CMD_REF && own.check(cmd, b, now) != "")
+      if (!sched_untimed && cmd >= CMD_ACT && cmd <= CMD_REF && own.check(cmd, b, now) != "")
         return 0;
       if (cmd == CMD_ACT)
         req = build(cmd, b, head.row, 0);
@@ -141,6 +141,31 @@ module rrs_tb_scheduler
       return 1;
     end
     return 0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // ACT stream over a row list
+  // ---------------------------------------------------------------------------
+
+  int stream_index = 0;
+
+  function automatic bit stream(longint now, output logic [79:0] req);
+    logic [21:0] x;
+    logic [3:0]  cmd;
+    req = '0;
+    if (stream_rows.size() == 0)
+      return 0;
+    x = stream_rows[stream_index % stream_rows.size()];
+    cmd = own.open[x[21:17]] ? CMD_PRE : CMD_ACT;
+    if (own.check(cmd, x[21:17], now) != "")
+      return 0;
+    if (cmd == CMD_ACT) begin
+      stream_index++;
+      cas_plan = 0;
+      req = build(cmd, x[21:17], x[16:0], 0);
+    end else
+      req = build(cmd, x[21:17], own.open_row[x[21:17]], 0);
+    return 1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -261,6 +286,7 @@ module rrs_tb_scheduler
     end
     if (cmd == CMD_ACT) begin
       sched_acts++;
+      act_accept_cycle[{b, row}] = cycle;
       cas_left[b] = cas_plan;
       if (tracker_model.act(b, row)) begin
         predicted_pushes.push_back({b, row});
@@ -337,6 +363,8 @@ module rrs_tb_scheduler
           chosen = random_traffic(now, req);
         else if (sched_mode == MODE_WORKLOAD)
           chosen = workload(now, req);
+        else if (sched_mode == MODE_STREAM)
+          chosen = stream(now, req);
 
         if (chosen && req_cmd(req) == CMD_WR)
           for (int i = 0; i < 2; i++)

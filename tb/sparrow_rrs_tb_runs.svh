@@ -196,6 +196,88 @@ task automatic run_latency();
   wait_quiet();
   if (latency_max > 5)
     fail($sformatf("remap latency %0d cycles for a swapped row", latency_max));
+
+  reg_write(A_THRESHOLD, 1000);
+  tracker_model.threshold = 1000;
+  act_then_read();
+  $display("latency: tracker replacement from cycle %0d", cycle);
+  tracker_ping_pong();
+endtask
+
+// ACT and then a RD one to four cycles later, to the same bank after the bank
+// table held another row, and with an ACT to another bank in between
+task automatic act_then_read();
+  logic [4:0]  b;
+  logic [4:0]  other_bank;
+  logic [16:0] moved;
+
+  b = copies_seen[0][21:17];
+  moved = copies_seen[0][16:0];
+  other_bank = b ^ 5'd9;
+  if (physical_row(b, moved) == moved)
+    fail("swapped row has no new physical row");
+  sched_untimed = 1;
+  for (int gap = 0; gap < 4; gap++) begin
+    push_intent(I_RD, b, moved ^ 17'h0_0100, 0);
+    push_intent(I_PRE, b);
+    push_intent(I_ACT, b, moved);
+    if (gap > 0)
+      push_intent(I_IDLE, 0, 0, 0, gap);
+    push_intent(I_RD, b, moved, 16 * gap);
+    push_intent(I_ACT, other_bank, 17'h0_0555);
+    if (gap > 0)
+      push_intent(I_IDLE, 0, 0, 0, gap);
+    push_intent(I_RD, b, moved, 16 * gap + 128);
+    push_intent(I_PRE, b);
+    push_intent(I_PRE, other_bank);
+    wait_quiet();
+  end
+  sched_untimed = 0;
+endtask
+
+// Seven ways of a fresh set stay below the threshold and two new rows take
+// turns in the rest; inherited counts must carry them to a swap
+task automatic tracker_ping_pong();
+  logic [21:0] rows [$];
+  logic [21:0] x;
+  int          set;
+  int          acts;
+  longint      copies;
+  bit          pushed;
+
+  reg_write(A_THRESHOLD, 16);
+  tracker_model.threshold = 16;
+  cfg_threshold = 16;
+  do
+    set = int'($urandom % 1024);
+  while (tracker_model.sets.exists(set));
+  tracker_set_rows(set, tracker_model.key, 9, 0, rows);
+  for (int i = 0; i < 7; i++)
+    hammer(rows[i][21:17], rows[i][16:0], 12);
+  wait_quiet();
+
+  copies = swaps_seen;
+  acts = 0;
+  pushed = 0;
+  while (!pushed) begin
+    x = rows[7 + acts % 2];
+    pushed = tracker_model.would_push(x[21:17], x[16:0]);
+    hammer(x[21:17], x[16:0], 1);
+    wait_quiet();
+    // a claim and segment 1 follow the threshold ACT within 80 cycles
+    if (!pushed)
+      cycles(80);
+    acts++;
+    if (!pushed && (swaps_seen != copies || copy_running))
+      fail("tracker: a copy started before the alternating rows reached the threshold");
+    if (acts > 64)
+      fail("tracker model: alternating rows never reach the threshold");
+  end
+  wait_copies(copies + 1);
+  if (copies_seen[copies] != x)
+    fail($sformatf("tracker: copy of bank %0d row 0x%05h, the alternating row bank %0d row 0x%05h reached the threshold",
+                   copies_seen[copies][21:17], copies_seen[copies][16:0], x[21:17], x[16:0]));
+  $display("latency: alternating rows of a full set reached the threshold after %0d ACTs", acts);
 endtask
 
 // -----------------------------------------------------------------------------
@@ -210,7 +292,7 @@ task automatic run_swap();
   longint      start;
   longint      copy_start;
 
-  watchdog = 120000;
+  watchdog = 400000;
   power_up();
   t = timing_short();
   program_engine(t, 8, 1);
@@ -276,6 +358,357 @@ task automatic run_swap();
   reg_expect(A_RIT_ENTRIES, 32'h3FFF, 2, "RIT entries after one swap");
   if (!sch_ready)
     fail("sch_ready low after the swap");
+
+  swap_races();
+  busy_bank_swap(64);
+endtask
+
+// -----------------------------------------------------------------------------
+// Races at segment starts, claims and releases
+// -----------------------------------------------------------------------------
+
+int          race_bank = 3;
+logic [16:0] race_row = 17'h0_4000;
+
+// Whole swap at the programmed timing without competing traffic
+function automatic int swap_cycles(timing_t t);
+  int s_r;
+  int s_rw;
+  int s_w;
+  s_r = ceil4(t.t_rcd) + 63 * ceil4(t.t_ccd_l) + ceil4(t.t_rtp) + ceil4(t.t_rp);
+  s_rw = ceil4(t.t_rcd) + 63 * ceil4(t.t_ccd_l) + (ceil4(t.t_rtw) > cfg_hazard_cycles ? ceil4(t.t_rtw)
+         : cfg_hazard_cycles) + 63 * ceil4(t.t_ccd_l_wr) + ceil4(t.t_wrp) + ceil4(t.t_rp);
+  s_w = ceil4(t.t_rcd) + 63 * ceil4(t.t_ccd_l_wr) + ceil4(t.t_wrp) + ceil4(t.t_rp);
+  return 2 * (s_r + s_rw + s_w);
+endfunction
+
+task automatic wait_cycle(longint target);
+  while (cycle < target)
+    @(posedge clk);
+endtask
+
+task automatic wait_intents();
+  while (intents.size() > 0)
+    @(posedge clk);
+endtask
+
+task automatic wait_segment(int index, bit closed);
+  longint start;
+  start = cycle;
+  while (!(copy_running && segment_index == index && segment_open != closed)) begin
+    @(posedge clk);
+    if (cycle - start > 20000)
+      fail($sformatf("segment %0d never reached", index + 1));
+  end
+endtask
+
+// A fresh row in the next bank, one ACT short of the threshold
+task automatic arm_swap(output logic [4:0] bank, output logic [16:0] row, input bit with_write = 0);
+  race_bank = (race_bank + 7) % 32;
+  race_row = race_row + 17'h0_0123;
+  bank = 5'(race_bank);
+  row = race_row;
+  if (with_write) begin
+    push_intent(I_WR, bank, row, 96, 2);
+    push_intent(I_PRE, bank);
+    hammer(bank, row, cfg_threshold - 2);
+  end else
+    hammer(bank, row, cfg_threshold - 1);
+  wait_quiet();
+endtask
+
+// Segment 1 is decided once the PRE accepted at pre closes the bank, or with
+// with_read once the RD just ahead of it leaves the window. An ACT, RD and PRE
+// to another row of the bank are offered near that cycle.
+task automatic race_segment_start(bit with_read, int offset, output int accept_offset, output int outcome);
+  logic [4:0]  b;
+  logic [16:0] a;
+  logic [16:0] other;
+  longint      pre;
+  longint      copies;
+  longint      forwarded;
+
+  arm_swap(b, a);
+  other = a ^ 17'h0_0800;
+  copies = swaps_seen;
+  push_intent(I_RD, b, a, 0);
+  wait_quiet();
+  cycles(150);
+  if (copy_running)
+    fail("segment started while the scheduler held the bank open");
+
+  sched_untimed = 1;
+  if (with_read)
+    push_intent(I_RD, b, a, 16);
+  push_intent(I_PRE, b);
+  wait_intents();
+  pre = last_accept_cycle;
+  if (offset >= 0) begin
+    wait_cycle(pre + offset - 2);
+    push_intent(I_RD, b, other, 32);
+    push_intent(I_PRE, b);
+  end
+  wait_copies(copies + 1, 5000);
+  wait_quiet();
+  sched_untimed = 0;
+
+  outcome = -1;
+  accept_offset = int'(segment_act_cycle[0] - pre);
+  if (offset >= 0) begin
+    accept_offset = int'(act_accept_cycle[{b, other}] - pre);
+    forwarded = act_forward_cycle[{b, other}];
+    if (forwarded < segment_act_cycle[0])
+      outcome = 0;
+    else if (forwarded > segment_pre_cycle[0])
+      outcome = 1;
+    else
+      fail("ACT to the segment's bank forwarded inside segment 1");
+  end
+endtask
+
+// An ACT to the aggressor offered near the claim, after the threshold ACT
+task automatic race_claim(int offset, output int accept_offset, output int outcome);
+  logic [4:0]  b;
+  logic [16:0] a;
+  longint      trigger;
+  longint      copies;
+  longint      forwarded;
+
+  arm_swap(b, a);
+  copies = swaps_seen;
+  sched_untimed = 1;
+  push_intent(I_ACT, b, a);
+  push_intent(I_PRE, b);
+  wait_intents();
+  trigger = act_accept_cycle[{b, a}];
+  if (offset >= 0) begin
+    wait_cycle(trigger + offset - 2);
+    push_intent(I_RD, b, a, 48);
+    push_intent(I_PRE, b);
+  end
+  wait_copies(copies + 1, 5000);
+  wait_quiet();
+  sched_untimed = 0;
+
+  outcome = -1;
+  accept_offset = int'(segment_act_cycle[0] - trigger);
+  if (offset >= 0) begin
+    accept_offset = int'(act_accept_cycle[{b, a}] - trigger);
+    if (accept_offset <= 0)
+      fail("probe ACT to the aggressor not accepted after the threshold ACT");
+    forwarded = act_forward_cycle[{b, a}];
+    if (forwarded < segment_act_cycle[0])
+      outcome = 0;
+    else if (forwarded > copy_done_cycle)
+      outcome = 1;
+    else
+      fail("ACT to the aggressor forwarded between segment 1 and the commit");
+  end
+endtask
+
+// Writes to both locked rows offered near the end of segment 2, then both
+// rows read whole after the commit
+task automatic race_locked_write(int offset, output int accept_offset);
+  logic [4:0]  b;
+  logic [16:0] a;
+  logic [16:0] p;
+  longint      pre2;
+  longint      copies;
+
+  arm_swap(b, a, 1);
+  copies = swaps_seen;
+  push_intent(I_ACT, b, a);
+  push_intent(I_PRE, b);
+  wait_segment(1, 0);
+  p = swap_row_p;
+  pre2 = segment_act_cycle[1] + segment_pre_cycle[1] - segment_act_cycle[1];
+  if (offset != 0) begin
+    pre2 = cycle + offset;
+    wait_cycle(pre2 - 2);
+    push_intent(I_WR, b, p, 80);
+    push_intent(I_RD, b, p, 80);
+    push_intent(I_WR, b, a, 96);
+    push_intent(I_RD, b, a, 96);
+    push_intent(I_PRE, b);
+  end
+  wait_segment(1, 1);
+  pre2 = segment_pre_cycle[1];
+  wait_copies(copies + 1, 5000);
+  wait_quiet();
+  if (offset != 0) begin
+    accept_offset = int'(act_accept_cycle[{b, p}] - pre2);
+    if (act_forward_cycle[{b, p}] <= copy_done_cycle || act_forward_cycle[{b, a}] <= copy_done_cycle)
+      fail("ACT to a locked row forwarded before the commit");
+  end else
+    accept_offset = int'(pre2 - segment_act_cycle[1]);
+
+  // every later read returns each row's latest data
+  push_intent(I_RD, b, a, 0, 128);
+  push_intent(I_RD, b, p, 0, 128);
+  push_intent(I_PRE, b);
+  wait_quiet();
+endtask
+
+// ACTs to both rows offered near the release, behind an ACT stream whose RIT
+// lookups read the macros of both new entries in the commit cycles
+task automatic race_release(int offset, output int accept_offset, output int outcome);
+  logic [4:0]  b;
+  logic [16:0] a;
+  logic [16:0] p;
+  logic [16:0] r;
+  logic [4:0]  sb;
+  longint      pre6;
+  longint      copies;
+  longint      forwarded;
+  int          want_a;
+  int          want_b;
+
+  arm_swap(b, a);
+  copies = swaps_seen;
+  push_intent(I_ACT, b, a);
+  push_intent(I_PRE, b);
+  wait_segment(5, 0);
+  p = swap_row_p;
+  pre6 = segment_act_cycle[5] + segment_pre_cycle[2] - segment_act_cycle[2];
+
+  stream_rows.delete();
+  r = race_row ^ 17'h1_0000;
+  for (int i = 0; i < 8; i++) begin
+    sb = 5'(b + 1 + i);
+    want_a = i % 2 ? rit_set_a(b, a) : rit_set_a(b, p);
+    want_b = i % 2 ? rit_set_b(b, a) : rit_set_b(b, p);
+    do
+      r = r + 1;
+    while (rit_set_a(sb, r) / 256 != want_a / 256 || rit_set_b(sb, r) / 256 != want_b / 256);
+    stream_rows.push_back({sb, r});
+  end
+  race_row = race_row + 17'h0_0040;
+  wait_cycle(pre6 - 16);
+  sched_mode = MODE_STREAM;
+  wait_cycle(pre6 + offset - 2);
+  sched_mode = MODE_DIRECTED;
+  push_intent(I_RD, b, a, 112);
+  push_intent(I_RD, b, p, 112);
+  push_intent(I_PRE, b);
+  wait_copies(copies + 1, 5000);
+  wait_quiet();
+
+  accept_offset = int'(act_accept_cycle[{b, a}] - segment_pre_cycle[5]);
+  forwarded = act_forward_cycle[{b, a}];
+  if (forwarded <= copy_done_cycle || act_forward_cycle[{b, p}] <= copy_done_cycle)
+    fail("ACT to a row of the pair forwarded before the commit");
+  outcome = forwarded - act_accept_cycle[{b, a}] - 1 > 6;
+endtask
+
+task automatic swap_races();
+  int  calibration;
+  int  accepted_at;
+  int  outcome;
+  bit  seen [2];
+  string kinds [2];
+
+  // no hold (c) while the scheduler keeps the bank open before the race
+  reg_write(A_SEG_WAIT, 4000);
+  kinds = '{"segment start on a PRE", "segment start on a RD's window"};
+  for (int with_read = 0; with_read < 2; with_read++) begin
+    race_segment_start(with_read, -1, calibration, outcome);
+    $display("swap: %s, segment 1 ACT %0d cycles after the PRE, cycle %0d", kinds[with_read], calibration, cycle);
+    seen = '{0, 0};
+    for (int offset = calibration - 10; offset <= calibration + 2; offset++) begin
+      race_segment_start(with_read, offset, accepted_at, outcome);
+      seen[outcome] = 1;
+      $display("swap: %s, ACT accepted %0d cycles after the PRE, %s", kinds[with_read], accepted_at,
+               outcome ? "held to the segment's PRE" : "ahead of the segment");
+    end
+    if (!seen[0] || !seen[1])
+      fail($sformatf("%s: the sweep missed the start cycle", kinds[with_read]));
+  end
+
+  race_claim(-1, calibration, outcome);
+  $display("swap: segment 1 ACT %0d cycles after the threshold ACT", calibration);
+  seen = '{0, 0};
+  for (int offset = calibration > 16 ? calibration - 14 : 1; offset <= calibration + 2; offset++) begin
+    race_claim(offset, accepted_at, outcome);
+    seen[outcome] = 1;
+    $display("swap: claim race, ACT accepted %0d cycles after the threshold ACT, %s", accepted_at,
+             outcome ? "held to the commit" : "ahead of the claim");
+  end
+  if (!seen[0] || !seen[1])
+    fail("claim race: the sweep missed the claim cycle");
+
+  race_locked_write(0, calibration);
+  for (int offset = calibration - 3; offset <= calibration + 3; offset++) begin
+    race_locked_write(offset, accepted_at);
+    $display("swap: writes to the locked rows, ACT accepted %0d cycles from segment 2's PRE", accepted_at);
+  end
+
+  seen = '{0, 0};
+  for (int offset = 6; offset <= 20; offset++) begin
+    race_release(offset, accepted_at, outcome);
+    seen[outcome] = 1;
+    $display("swap: release race, ACT accepted %0d cycles after segment 6's PRE, %s", accepted_at,
+             outcome ? "held" : "free");
+  end
+  if (!seen[0] || !seen[1])
+    fail("release race: the sweep missed the release");
+  reg_write(A_SEG_WAIT, 64);
+endtask
+
+// -----------------------------------------------------------------------------
+// Busy bank: ACTs to two other rows of the claimed bank, each t_rp after the
+// scheduler's PRE, keep the bank from ever being free; hold (c) must end it
+// -----------------------------------------------------------------------------
+
+task automatic busy_bank_swap(int seg_wait);
+  timing_t     t;
+  logic [4:0]  b;
+  logic [16:0] a;
+  logic [16:0] rows [2];
+  longint      trigger;
+  longint      copies;
+  int          drain;
+  int          bound;
+  int          k;
+
+  t = cfg_timing;
+  $display("swap: busy bank from cycle %0d", cycle);
+  reg_write(A_SEG_WAIT, seg_wait);
+  // per segment: seg_wait, then the last ACT accepted before the hold issues,
+  // its RD and PRE follow at the scheduler's own spacing, the PRE closes the
+  // bank after t_rp and the RD leaves the window hazard_cycles after issue
+  drain = 10 + ceil4(t.t_ras) + ceil4(t.t_rcd) + ceil4(t.t_rtp) + ceil4(t.t_rp) + cfg_hazard_cycles;
+  bound = swap_cycles(t) + 6 * (seg_wait + drain) + 64;
+
+  arm_swap(b, a);
+  rows = '{a ^ 17'h0_1000, a ^ 17'h0_2000};
+  copies = swaps_seen;
+  push_intent(I_ACT, b, a);
+  wait_intents();
+  trigger = act_accept_cycle[{b, a}];
+  // the other rows must not raise swaps of their own
+  fork
+    begin
+      reg_write(A_THRESHOLD, 32'h7FFFF);
+      tracker_model.threshold = 32'h7FFFF;
+    end
+  join_none
+  k = 0;
+  while (swaps_seen == copies) begin
+    if (intents.size() < 2) begin
+      push_intent(I_RD, b, rows[k % 2], 16 * (k % 64));
+      k++;
+    end
+    @(posedge clk);
+    if (cycle - trigger > bound)
+      fail($sformatf("busy bank: swap not finished %0d cycles after the threshold ACT, bound %0d", bound, bound));
+  end
+  $display("swap: busy bank, swap done %0d cycles after the threshold ACT (bound %0d, %0d without traffic), %0d ACTs",
+           cycle - trigger, bound, swap_cycles(t), k);
+  if (cycle - trigger < swap_cycles(t) + seg_wait)
+    fail("busy bank: the scheduler's traffic never delayed the swap");
+  wait_quiet();
+  reg_write(A_THRESHOLD, cfg_threshold);
+  tracker_model.threshold = cfg_threshold;
 endtask
 
 // -----------------------------------------------------------------------------
@@ -328,6 +761,77 @@ endtask
 // capacity: RIT candidate sets filled by chosen aggressors
 // -----------------------------------------------------------------------------
 
+// RIT placement by the specification's rules, fed with every committed pair
+logic [21:0] rit_way_key [1024][8];
+bit          rit_way_used [1024][8];
+
+function automatic int rit_home(logic [21:0] key, bit hash_b);
+  return hash_b ? 512 + rit_set_b(key[21:17], key[16:0]) : rit_set_a(key[21:17], key[16:0]);
+endfunction
+
+function automatic int rit_free(int set, int taken = -1);
+  int count;
+  count = 0;
+  for (int w = 0; w < 8; w++)
+    if (!rit_way_used[set][w] && 8 * set + w != taken)
+      count++;
+  return count;
+endfunction
+
+// Set and way (8 set + way) for a new entry, or -1
+function automatic int rit_pick(logic [21:0] key, int taken = -1);
+  int set;
+  set = rit_free(rit_home(key, 1), taken) > rit_free(rit_home(key, 0), taken) ? rit_home(key, 1) : rit_home(key, 0);
+  for (int w = 0; w < 8; w++)
+    if (!rit_way_used[set][w] && 8 * set + w != taken)
+      return 8 * set + w;
+  return -1;
+endfunction
+
+// First resident that can move to make room for key, or -1
+function automatic int rit_mover(logic [21:0] key);
+  int set;
+  int other;
+  for (int h = 0; h < 2; h++) begin
+    set = rit_home(key, h);
+    for (int w = 0; w < 8; w++) begin
+      other = rit_home(rit_way_key[set][w], !h);
+      if (rit_free(other) > 0)
+        return 8 * set + w;
+    end
+  end
+  return -1;
+endfunction
+
+function automatic void rit_take(int slot, logic [21:0] key);
+  rit_way_used[slot / 8][slot % 8] = 1;
+  rit_way_key[slot / 8][slot % 8] = key;
+endfunction
+
+// Places a swap's two entries; returns 0 when the swap is deferred
+function automatic bit rit_place(logic [21:0] a, logic [21:0] p);
+  int way_a;
+  int way_p;
+  int mover;
+  logic [21:0] resident;
+  for (int attempt = 0; attempt < 2; attempt++) begin
+    way_a = rit_pick(a);
+    way_p = way_a < 0 ? -1 : rit_pick(p, way_a);
+    if (way_a >= 0 && way_p >= 0) begin
+      rit_take(way_a, a);
+      rit_take(way_p, p);
+      return 1;
+    end
+    mover = attempt == 0 ? rit_mover(way_a < 0 ? a : p) : -1;
+    if (mover < 0)
+      return 0;
+    resident = rit_way_key[mover / 8][mover % 8];
+    rit_take(rit_pick(resident, mover), resident);
+    rit_way_used[mover / 8][mover % 8] = 0;
+  end
+  return 0;
+endfunction
+
 task automatic run_capacity();
   timing_t     t;
   logic [21:0] class_rows [$];
@@ -342,11 +846,17 @@ task automatic run_capacity();
   longint      copies;
   bit          seen_deferral;
   int          deferred_index;
+  int          mover;
+  int          moves;
+  logic [21:0] resident;
 
   watchdog = 190000;
   power_up();
+  // one-cycle t_ras and t_rp let the scheduler ACT one row every other cycle
   t = timing_short();
-  program_engine(t, 2, 1);
+  t.t_ras = 4;
+  t.t_rp = 4;
+  program_engine(t, 64, 1);
 
   // rows whose two RIT candidate sets are both set_a and set_b
   set_a = int'($urandom % 512);
@@ -371,19 +881,46 @@ task automatic run_capacity();
   // side rows may take set_a first, so that later swaps need a resident move
   copies = 0;
   foreach (side_rows[i]) begin
-    hammer(side_rows[i][21:17], side_rows[i][16:0], 2);
+    hammer(side_rows[i][21:17], side_rows[i][16:0], cfg_threshold);
     wait_quiet();
     copies++;
     wait_copies(copies);
+    if (!rit_place(side_rows[i], {side_rows[i][21:17], swap_row_p}))
+      fail("RIT model defers a swap that the engine made");
   end
 
   // then rows with both sets shared, until one is deferred
   seen_deferral = 0;
+  moves = 0;
   foreach (class_rows[i]) begin
-    hammer(class_rows[i][21:17], class_rows[i][16:0], 2);
+    // when the model moves a resident, that row is activated every other
+    // cycle from just before the threshold ACT until after the reservation
+    x = class_rows[i];
+    mover = rit_pick(x) < 0 ? rit_mover(x) : -1;
+    if (mover >= 0) begin
+      resident = rit_way_key[mover / 8][mover % 8];
+      hammer(x[21:17], x[16:0], cfg_threshold - 1);
+      wait_quiet();
+      if (moves % 2)
+        push_intent(I_IDLE, 0, 0, 0, 1);
+      for (int k = 0; k < 30; k++) begin
+        if (k == 4)
+          push_intent(I_ACT, x[21:17], x[16:0]);
+        push_intent(I_ACT, resident[21:17], resident[16:0]);
+      end
+      push_intent(I_PRE, resident[21:17]);
+      push_intent(I_PRE, x[21:17]);
+      moves++;
+      $display("capacity: aggressor %0d moves bank %0d row 0x%05h, activated every other cycle", i,
+               resident[21:17], resident[16:0]);
+    end else
+      hammer(x[21:17], x[16:0], cfg_threshold);
     wait_quiet();
     wait_engine_idle();
     reg_read(A_DEFERRED, deferred);
+    if ((deferred != 0) != (rit_pick(x) < 0 && mover < 0))
+      fail($sformatf("aggressor %0d: deferred %0d, the placement rules say %0s", i, deferred,
+                     mover < 0 && rit_pick(x) < 0 ? "defer" : "place"));
     if (deferred != 0) begin
       seen_deferral = 1;
       deferred_index = i;
@@ -392,12 +929,16 @@ task automatic run_capacity();
     end
     copies++;
     wait_copies(copies);
+    if (!rit_place(x, {x[21:17], swap_row_p}))
+      fail("RIT model defers a swap that the engine made");
     reg_read(A_RIT_ENTRIES, entries);
     if (entries != 2 * copies)
       fail($sformatf("RIT holds %0d entries after %0d swaps", entries, copies));
   end
   if (!seen_deferral)
     fail("the shared candidate sets never filled");
+  if (moves == 0)
+    fail("no reservation needed a resident move");
   reg_expect(A_STATUS, 32'h80, 32'h80, "swap_deferred after a deferral");
   reg_write(A_STATUS, 32'h80);
   reg_expect(A_STATUS, 32'h80, 32'h00, "swap_deferred after W1C");
@@ -460,6 +1001,10 @@ task automatic run_epoch();
     hammer(aggressors[i][21:17], aggressors[i][16:0], 4);
   end
   hammer(sleeper[21:17], sleeper[16:0], 3);
+  tracker_set_rows(tracker_set(sleeper[21:17], sleeper[16:0], key_1), key_1, 8, 0, rows);
+  foreach (rows[i])
+    if (rows[i] != sleeper && i < 7)
+      hammer(rows[i][21:17], rows[i][16:0], 3);
   wait_quiet();
   wait_copies(2);
   wait_engine_idle();
@@ -489,6 +1034,7 @@ task automatic run_epoch();
 
   // epoch 2: rows of one set under the new key raise a request exactly where
   // the model says, which holds only if the tracker took the new key
+  rows.delete();
   tracker_set_rows(int'($urandom % 1024), key_2, 64, 0, rows);
   copies = swaps_seen;
   pushed_at = -1;
@@ -528,6 +1074,29 @@ task automatic run_epoch();
     fail("a count from two epochs ago came back after the epoch bit returned");
   reg_expect(A_UNSWAPS, '1, 3, "UNSWAPS after the second flip");
   reg_expect(A_SWAPS, '1, 3, "SWAPS after two epochs");
+
+  // the sleeper's tag matched an entry of its full set two epochs ago; it
+  // needs the whole threshold again
+  $display("epoch: sleeper after the second flip from cycle %0d", cycle);
+  reg_write(A_THRESHOLD, 4);
+  for (int i = 1; i < 3; i++) begin
+    if (tracker_model.would_push(sleeper[21:17], sleeper[16:0]))
+      fail("tracker model: the sleeper reaches the threshold early");
+    hammer(sleeper[21:17], sleeper[16:0], 1);
+    wait_quiet();
+  end
+  cycles(1000);
+  if (swaps_seen != copies || copy_running)
+    fail("a row with a count from two epochs ago reached the threshold early");
+  if (!tracker_model.would_push(sleeper[21:17], sleeper[16:0]))
+    fail("tracker model: the sleeper's fourth ACT raises no request");
+  hammer(sleeper[21:17], sleeper[16:0], 1);
+  wait_quiet();
+  wait_copies(copies + 1);
+  if (copies_seen[copies] != sleeper)
+    fail("the sleeper's fourth ACT after the second flip raised no swap");
+  wait_engine_idle();
+  reg_expect(A_SWAPS, '1, 4, "SWAPS after the sleeper's swap");
 endtask
 
 // -----------------------------------------------------------------------------
@@ -927,13 +1496,16 @@ task automatic run_stall();
   sched_mode = MODE_RANDOM;
   push_intent(I_ACT, 3, row_a);
   push_intent(I_PRE, 3);
-  while (!copy_running) @(posedge clk);
-  // an ACT to the locked row holds the input for the rest of the swap
+  // an ACT to the locked row, right behind the threshold ACT, reaches the head
+  // after the claim and holds the input for the whole swap
   push_intent(I_RD, 3, row_a, 0, 2);
   wait_copies(1, 20000);
   cycles(500);
   stall_watch = 0;
   $display("stall: longest sch_ready low %0d cycles", ready_low_longest);
+  if (ready_low_longest < 2 * (s_r + s_rw + s_w))
+    fail($sformatf("longest sch_ready low %0d cycles, shorter than the whole swap, so the held ACT missed the claim",
+                   ready_low_longest));
   if (ready_low_longest > bound)
     fail($sformatf("sch_ready low for %0d cycles, more than the specification's %0d", ready_low_longest, bound));
 endtask

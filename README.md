@@ -1,21 +1,83 @@
 # Sparrow-RRS
 
 Sparrow-RRS is the randomized row-swap engine of a server DDR5 memory
-controller: one flat block per rank that forwards scheduler commands to the
-PHY, counts activations per row, and exchanges hot rows with random partner
-rows of the same bank, in ASAP7 at 1.0 GHz with 13 SRAM macros.
+controller. One copy serves one rank. It forwards every scheduler command to
+the PHY in order, translates each activated row through a row indirection
+table, counts activations per row in a keyed, hashed tracker, and exchanges
+a row that reaches the programmed threshold with a random partner row of the
+same bank, copying both rows through its own buffer on a second command
+slot. At each epoch the previous epoch's pairs are swapped back. The block
+is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-The design is in its first build. The specification, the interface, the
-review table and the first units are in; the top level, the flow and the
-sign-off configuration follow. Nothing is signed off.
+![Placed layout of run r02](doc/layout_r02_placed.png)
+
+Placement of run r02 (commit a879dd4), drawn by `scripts/layout_png.py`:
+macros in dark grey, tracker cells red, RIT blue, hazard window and timing
+checker green, sequencer yellow, copy path purple, other logic teal.
 
 ## Status
 
-| Item | State |
+The block is not signed off. The RTL, testbench, protocol models and
+reference model are complete, every bench run passes on the RTL, and the
+trial netlist is placed on the designed floorplan with positive slack at
+SS. Clock tree, routing, GDS, IR drop and the full sign-off run are not
+built yet. The figures below come from commit ff98d69 and the runs it names
+(runs/README.rst).
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS +44 ps in func and mbist after placement, ideal clocks | run r02, `scripts/report_timing.tcl` |
+| Register clock | 200 MHz | WNS +2,438 ps after placement | run r02 |
+| Scan shift | 100 MHz | WNS +153 ps after placement | run r02 |
+| Hold at FF, 8 ps uncertainty | met | not measured (no clock tree yet) | |
+| Clock insertion and skew | 350 ps, 80 ps | not built | |
+| SLVT share of cells | at most 32% | 13.7% at synthesis | run r02 synthesis report |
+| Outline and starting utilization | 1.2:1, 54% | 1.2004:1, 54.02% | run r02 floorplan |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow, held by `scripts/check_floorplan.tcl` | CI |
+| Static IR drop at 1.25 times power-virus power | 3% per rail | not run | |
+| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 422 | bench `+test=workload` |
+| Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
+| Swaps per epoch that the RIT holds | 4,096 | at least 3,367 (median 3,621) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500` |
+| Cell count | about 50,000 | 85,845 at synthesis | run r02 |
+| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run ... --only lock,design,bench` |
+
+Open items are listed with their figures in `signoff/pending`. The main ones
+are the workload rate (the power-virus workload conflicts with the engine's
+own copy commands in DRAM timing, see runs and doc/spec.rst), the cell count
+(the tracker, the hazard window with its timing checker and the MBIST
+controller are each larger than planned), the RIT's capacity against 4,096
+swaps per epoch, and two ranks sharing a subchannel, which needs an arbiter
+outside this block (doc/interface.rst). Mutant testing does not run in CI
+yet, because `signoff`'s harness first needed the RIT fix of run r02; its
+result is in `signoff/pending`.
+
+## Use
+
+The project needs the `signoff` command installed on the machine, Yosys,
+OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus
+Verilog, Python 3 and, for the protocol models, the Debian package rumur.
+
+| Command | What it does |
 |---|---|
-| Specification and interface (doc/) | written |
-| Protocol models (model/) | message model checked, pipeline model running |
-| RTL units (rtl/) | partly written, top level not yet |
-| Testbench (tb/) | written, not yet run on the design |
-| Flow (flow/) | constraints and floorplan scripts written, not yet run |
-| Sign-off (`signoff`) | not run |
+| `make ci` | the CI test command: `signoff` lock, design and bench checks, the flow through global placement with its constraint, macro, grid and floorplan checks, and `signoff run --early` on the placed database |
+| `make sim` | builds the testbench with Verilator and runs all twelve runs |
+| `make place` | synthesis, floorplan, power grid, pins, scan and placement into build/flow |
+| `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
+| `make cts route gds signoff` | not built yet; each says so and fails |
+
+Make build/ a link to a folder outside the checkout before a long run. A
+stage reruns when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | the Verilog RTL, one module per file |
+| tb/ | the self-checking top-level testbench, the macro models and unit benches |
+| model/ | the Murphi protocol models and the Python reference model |
+| doc/ | specification, interface, design review, protocol models, integration notes |
+| flow/ | constraints by mode, the flow settings and the Tcl hooks |
+| signoff/ | the sign-off configuration, the specification's limits and the pending list |
+| scripts/ | the project's own checks and report scripts |
+| runs/ | the table of runs and a record of each run that decided something |
+| tests/cases/ | bad inputs that the project's own checks must reject |
