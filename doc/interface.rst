@@ -522,7 +522,7 @@ first value keys the first epoch and the second is held for the first flip.
 Until the first value arrives the tracker key is 0 and no swap starts. At each
 epoch flip the held value becomes the tracker key, the held value rotated by
 32 bits becomes the LFSR seed, and a new pull starts. An all-zero seed is
-replaced by 1.
+replaced by 1. The first value seeds the LFSR in the same way when it arrives.
 
 Register map
 ============

@@ -11,8 +11,9 @@ Sparrow-RRS is the randomized row-swap engine of a server processor's DDR5
 memory controller. It mitigates row hammer by moving heavily activated rows to
 random places in their bank. One engine serves one rank, between the command
 scheduler and the PHY interface, and it is built as one flat block, top module
-``sparrow_rrs``, in ASAP7 at 1.0 GHz. It holds about 50,000 standard cells
-and 13 SRAM macros.
+``sparrow_rrs``, in ASAP7 at 1.0 GHz, with 13 SRAM macros. About 50,000 standard cells
+were planned; synthesis gives 85,391 with ``HAZARD_DEPTH`` at 18 (run r03),
+which stays open against the plan.
 
 The core clock ``clk`` is the DRAM clock at a 1:4 gear ratio, so one core
 cycle is 4 DRAM clocks and carries 320 data bits of the 40-bit ECC
@@ -353,9 +354,10 @@ Partner selector
 ================
 
 The partner selector is a 64-bit Fibonacci LFSR with the polynomial
-x^64 + x^63 + x^61 + x^60 + 1, which shifts one step in every cycle. It is
-reseeded at each flip with the held entropy value rotated by 32 bits, and an
-all-zero seed is replaced by 1. A draw takes lfsr[16:0] as the candidate row
+x^64 + x^63 + x^61 + x^60 + 1, which shifts one step in every cycle. It
+shifts towards bit 63, and the new bit 0 is lfsr[63] ^ lfsr[62] ^ lfsr[60] ^
+lfsr[59]. It is reseeded at each flip with the held entropy value rotated by
+32 bits, and an all-zero seed is replaced by 1. A draw takes lfsr[16:0] as the candidate row
 in bank b. The candidate is rejected when it is remapped (a RIT lookup in a
 maintenance cycle), when it equals A or when it is a claimed row. After 16
 rejected draws the swap is deferred.
@@ -736,9 +738,10 @@ or WR for ``hazard_cycles`` (24) more. RD and WR leave at most one every
 c(t_ccd_s) = 2 cycles, where c(x) = ceil(x / 4). The full-rate occupancy is
 therefore 4 + 24 / 2 = 16. ``sch_ready`` is registered and the skid buffer
 takes the request of the lag cycle, so ``HAZARD_DEPTH`` must be at least
-16 + 2 = 18. The planned depth of 32 leaves 14 entries for forwarded commands
-that wait for the timing checker. Depths of 16 and 17, which the parameter allows,
-do not hold full rate at the reset timing.
+16 + 2 = 18. Depths of 16 and 17, which the parameter allows, do not hold
+full rate at the reset timing. The depth is set to 18: every allowed depth
+gives more than the planned 50,000 cells, and the workload's rate was the
+same at depths 18, 24 and 32 (run r01).
 
 Copy data and swap time
 -----------------------

@@ -40,6 +40,15 @@ given once the run reaches the stage that judges them.
      - not run
      - not run
      - 38,694 (56% of the core)
+   * - r03
+     - ff98d69
+     - detailed placement
+     - +68 / +68 (shift +142)
+     - 0 / 0
+     - not judged (ideal clocks)
+     - not run
+     - not run
+     - 38,628 (56% of the core)
 
 2. Records
 ==========
@@ -47,3 +56,4 @@ given once the run reaches the stage that judges them.
 - ``r01_first_synthesis.rst``: first synthesis, cell count and hazard depth.
 - ``r02_trial_placement.rst``: the trial netlist placed on the designed
   floorplan.
+- ``r03_placement.rst``: the same with the constraint and RIT fixes of r02.

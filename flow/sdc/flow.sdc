@@ -30,5 +30,10 @@ source $sdc_dir/interfaces.sdc
 # exist in no mode at the core clock. The sign-off modes hold both by case
 # analysis.
 set_case_analysis 0 [get_ports test_mode]
-set_input_delay {*}$core_clock -max $test_delay [get_ports test_se]
-set_input_delay {*}$core_clock -min 0           [get_ports test_se]
+
+# test_se settles long before the edge that uses it, because it changes only
+# between shift and capture at the 100 MHz shift rate (shift.sdc gives it
+# 2.0 ns of 10 ns). Timed here at the core clock with a port budget, its
+# 15,000 loads would take repair away from the functional paths.
+set_input_delay {*}$core_clock -max 0 [get_ports test_se]
+set_input_delay {*}$core_clock -min 0 [get_ports test_se]

@@ -9,9 +9,9 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-![Placed layout of run r02](doc/layout_r02_placed.png)
+![Placed layout of run r03](doc/layout_placed.png)
 
-Placement of run r02 (commit a879dd4), drawn by `scripts/layout_png.py`:
+Placement of run r03 (commit ff98d69), drawn by `scripts/layout_png.py`:
 macros in dark grey, tracker cells red, RIT blue, hazard window and timing
 checker green, sequencer yellow, copy path purple, other logic teal.
 
@@ -26,19 +26,19 @@ built yet. The figures below come from commit ff98d69 and the runs it names
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS +44 ps in func and mbist after placement, ideal clocks | run r02, `scripts/report_timing.tcl` |
-| Register clock | 200 MHz | WNS +2,438 ps after placement | run r02 |
-| Scan shift | 100 MHz | WNS +153 ps after placement | run r02 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS +68 ps in func and mbist after placement, ideal clocks | run r03, `scripts/report_timing.tcl` |
+| Register clock | 200 MHz | met after placement, WNS over 2,400 ps | runs r02 and r03 |
+| Scan shift | 100 MHz | WNS +142 ps after placement | run r03 |
 | Hold at FF, 8 ps uncertainty | met | not measured (no clock tree yet) | |
 | Clock insertion and skew | 350 ps, 80 ps | not built | |
 | SLVT share of cells | at most 32% | 13.7% at synthesis | run r02 synthesis report |
-| Outline and starting utilization | 1.2:1, 54% | 1.2004:1, 54.02% | run r02 floorplan |
+| Outline and starting utilization | 1.2:1, 54% | 1.2004:1, 54.02%; 56% after placement | run r03 floorplan |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow, held by `scripts/check_floorplan.tcl` | CI |
 | Static IR drop at 1.25 times power-virus power | 3% per rail | not run | |
 | Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 422 | bench `+test=workload` |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 3,367 (median 3,621) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500` |
-| Cell count | about 50,000 | 85,845 at synthesis | run r02 |
+| Cell count | about 50,000 | 85,391 at synthesis | run r03 |
 | Testbench runs on the RTL | all pass | 12 of 12 | `signoff run ... --only lock,design,bench` |
 
 Open items are listed with their figures in `signoff/pending`. The main ones
@@ -47,9 +47,8 @@ own copy commands in DRAM timing, see runs and doc/spec.rst), the cell count
 (the tracker, the hazard window with its timing checker and the MBIST
 controller are each larger than planned), the RIT's capacity against 4,096
 swaps per epoch, and two ranks sharing a subchannel, which needs an arbiter
-outside this block (doc/interface.rst). Mutant testing does not run in CI
-yet, because `signoff`'s harness first needed the RIT fix of run r02; its
-result is in `signoff/pending`.
+outside this block (doc/interface.rst). Mutants run in CI and catch 24 of
+30 against 26 needed; the survivors are listed in `signoff/pending`.
 
 ## Use
 
