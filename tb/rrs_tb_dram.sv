@@ -105,23 +105,30 @@ module rrs_tb_dram
     endcase
   endtask
 
+  // The first edge of a reset is not judged, since a reset asserted from
+  // time zero clears the synchronizers only there
+  int reset_edges = 0;
+  bit judged;
+
   always @(posedge clk) begin
     beat_job_t job;
-    if (phy_cmd0_valid)
+    reset_edges = rst_n ? 0 : reset_edges + (reset_edges < 2);
+    judged = reset_edges != 1;
+    if (judged && phy_cmd0_valid)
       forwarded(phy_cmd0);
-    if (phy_cmd1_valid)
+    if (judged && phy_cmd1_valid)
       engine(phy_cmd1);
 
     // write beats, exactly at the programmed latency
     if (write_jobs.size() > 0 && write_jobs[0].due < cycle)
       fail($sformatf("engine write beat due in cycle %0d never came", write_jobs[0].due));
-    if (phy_wr_valid) begin
+    if (judged && phy_wr_valid) begin
       if (write_jobs.size() == 0 || write_jobs[0].due != cycle)
         fail("phy_wr_valid high with no engine write beat due");
       job = write_jobs.pop_front();
       dram[job.key] = phy_wr_data;
       engine_beats_in++;
-    end else if (write_jobs.size() > 0 && write_jobs[0].due == cycle)
+    end else if (judged && write_jobs.size() > 0 && write_jobs[0].due == cycle)
       fail($sformatf("phy_wr_valid low in cycle %0d, an engine write beat is due", cycle));
 
     // read beats at a fixed latency

@@ -40,6 +40,7 @@ module rrs_tb_entropy
         reg_ent_data <= value;
         reg_ent_ack <= 1;
         entropy_delivered.push_back(value);
+        entropy_delivered_cycle.push_back(cycle);
         wait_left = -1;
       end else if (wait_left > 0)
         wait_left--;

@@ -195,6 +195,8 @@ module rrs_tb_monitor
         if (segment_index == 5) begin
           exchange_rows(swap_bank, swap_row_a, swap_row_p);
           copies_seen.push_back({swap_bank, swap_row_a});
+          partners_seen.push_back(swap_row_p);
+          copy_start_seen.push_back(segment_act_cycle[0]);
           swaps_seen++;
           copy_running = 0;
           copy_done_cycle = cycle;
@@ -221,13 +223,20 @@ module rrs_tb_monitor
   logic [21:0] pending_pair [$];
   longint      pending_due [$];
 
+  // Outputs are judged from the second edge of a reset, since one asserted
+  // from time zero clears the synchronizers only at its first edge
+  int reset_edges = 0;
+  bit judged;
+
   always @(posedge clk) begin
     rank.param = cfg_timing;
-    if (!rst_n && (phy_cmd0_valid || phy_cmd1_valid))
+    reset_edges = rst_n ? 0 : reset_edges + (reset_edges < 2);
+    judged = reset_edges != 1;
+    if (judged && !rst_n && (phy_cmd0_valid || phy_cmd1_valid))
       fail("PHY command valid during core reset");
-    if (phy_cmd0_valid)
+    if (judged && phy_cmd0_valid)
       check_slot0(phy_cmd0);
-    if (phy_cmd1_valid) begin
+    if (judged && phy_cmd1_valid) begin
       check_slot1(phy_cmd1);
       if (phy_cmd1[3:0] == CMD_PRE && !copy_running) begin
         pending_pair.push_back({swap_bank, swap_row_a});

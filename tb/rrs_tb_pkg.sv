@@ -108,6 +108,28 @@ package rrs_tb_pkg;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Partner LFSR, x^64 + x^63 + x^61 + x^60 + 1, shifting left
+  // ---------------------------------------------------------------------------
+
+  function automatic logic [63:0] lfsr_seed(logic [63:0] entropy);
+    logic [63:0] seed;
+    seed = {entropy[31:0], entropy[63:32]};
+    return seed == 0 ? 64'd1 : seed;
+  endfunction
+
+  // Steps from the seed to the first state whose low 17 bits are row, or -1
+  function automatic int lfsr_steps(logic [63:0] seed, logic [16:0] row, int limit);
+    logic [63:0] state;
+    state = seed;
+    for (int k = 0; k <= limit; k++) begin
+      if (state[16:0] == row)
+        return k;
+      state = {state[62:0], state[63] ^ state[62] ^ state[60] ^ state[59]};
+    end
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Row contents
   // ---------------------------------------------------------------------------
 
@@ -327,8 +349,11 @@ package rrs_tb_pkg;
   logic [3:0]  engine_next_cas = 0;
   longint      last_engine_cmd_cycle = NEVER;
 
-  // Aggressor of each copy, in order, for run checks
+  // Aggressor, partner and segment-1 ACT cycle of each copy, in order, for
+  // run checks
   logic [21:0] copies_seen [$];
+  logic [16:0] partners_seen [$];
+  longint      copy_start_seen [$];
 
   // Slot-1 ACT and PRE cycles of each segment of the latest copy
   longint      segment_act_cycle [6];
@@ -394,6 +419,7 @@ package rrs_tb_pkg;
   // Entropy source
   logic [63:0] entropy_values [$];
   logic [63:0] entropy_delivered [$];
+  longint      entropy_delivered_cycle [$];
   int          entropy_delay = 2;
   longint      entropy_requests = 0;
 

@@ -284,13 +284,20 @@ module sparrow_rrs_tb;
       fail("reg_ack or reg_ent_req still high just after rst_reg_n fell");
   end
 
+  // A reset asserted from time zero clears the synchronizers only at its
+  // first clock edge, so outputs in reset are judged from the second edge
+  int core_reset_edges = 0;
+  int reg_reset_edges = 0;
+
   always @(posedge clk) begin
-    if (!rst_n && (sch_ready || phy_wr_valid))
+    core_reset_edges = rst_n ? 0 : core_reset_edges + (core_reset_edges < 2);
+    if (core_reset_edges == 2 && (sch_ready || phy_wr_valid))
       fail("sch_ready or phy_wr_valid high during core reset");
   end
 
   always @(posedge clk_reg) begin
-    if (!rst_reg_n && (reg_ack || reg_ent_req))
+    reg_reset_edges = rst_reg_n ? 0 : reg_reset_edges + (reg_reset_edges < 2);
+    if (reg_reset_edges == 2 && (reg_ack || reg_ent_req))
       fail("reg_ack or reg_ent_req high during register reset");
   end
 

@@ -202,6 +202,54 @@ task automatic run_latency();
   act_then_read();
   $display("latency: tracker replacement from cycle %0d", cycle);
   tracker_ping_pong();
+  double_push();
+endtask
+
+// A row that reaches the threshold twice while its first request still waits
+// in the queue is swapped once
+task automatic double_push();
+  logic [21:0] rows [$];
+  logic [21:0] x;
+  int          set;
+  longint      copies;
+  logic [31:0] swaps_before;
+  logic [31:0] swaps_after;
+  logic [31:0] unswaps_before;
+  logic [31:0] unswaps_after;
+
+  wait_copies(swaps_seen);
+  wait_engine_idle();
+  reg_write(A_CTRL, 0);
+  reg_read(A_SWAPS, swaps_before);
+  reg_read(A_UNSWAPS, unswaps_before);
+  reg_write(A_THRESHOLD, 4);
+  tracker_model.threshold = 4;
+  cfg_threshold = 4;
+  do
+    set = int'($urandom % 1024);
+  while (tracker_model.sets.exists(set));
+  tracker_set_rows(set, tracker_model.key, 1, 0, rows);
+  x = rows[0];
+  copies = swaps_seen;
+  hammer(x[21:17], x[16:0], 8);
+  wait_quiet();
+  cycles(100);
+  if (swaps_seen != copies || copy_running)
+    fail("a copy started while CTRL.enable was 0");
+
+  reg_write(A_CTRL, 1);
+  wait_copies(copies + 1);
+  if (copies_seen[copies] != x)
+    fail($sformatf("copy of bank %0d row 0x%05h, the row pushed twice is bank %0d row 0x%05h",
+                   copies_seen[copies][21:17], copies_seen[copies][16:0], x[21:17], x[16:0]));
+  cycles(3000);
+  if (swaps_seen != copies + 1 || copy_running)
+    fail("a row that reached the threshold twice while queued was copied again");
+  reg_read(A_SWAPS, swaps_after);
+  reg_read(A_UNSWAPS, unswaps_after);
+  if (swaps_after != swaps_before + 1 || unswaps_after != unswaps_before)
+    fail($sformatf("SWAPS went from %0d to %0d and UNSWAPS from %0d to %0d for a row pushed twice",
+                   swaps_before, swaps_after, unswaps_before, unswaps_after));
 endtask
 
 // ACT and then a RD one to four cycles later, to the same bank after the bank
@@ -360,7 +408,34 @@ task automatic run_swap();
     fail("sch_ready low after the swap");
 
   swap_races();
+  claim_past_reserved();
   busy_bank_swap(64);
+endtask
+
+// Reserved codes belong to no bank, so a stream of them that names the
+// pair's bank and aggressor row must not delay the claim
+task automatic claim_past_reserved();
+  logic [4:0]  b;
+  logic [16:0] a;
+  longint      copies;
+  longint      start;
+
+  arm_swap(b, a);
+  copies = swaps_seen;
+  push_intent(I_ACT, b, a);
+  push_intent(I_PRE, b);
+  push_intent(I_RAW, b, a, 7, 400);
+  start = cycle;
+  while (!copy_running && swaps_seen == copies) begin
+    @(posedge clk);
+    if (cycle - start > 5000)
+      fail("no copy after the threshold ACT ahead of a reserved stream");
+  end
+  if (intents.size() == 0)
+    fail("segment 1 waited for a stream of reserved commands that name the pair's bank");
+  $display("swap: segment 1 ACT inside a reserved stream, %0d reserved commands left", intents[0].count);
+  wait_copies(copies + 1, 5000);
+  wait_quiet();
 endtask
 
 // -----------------------------------------------------------------------------
@@ -966,6 +1041,29 @@ task automatic refs(int n);
   wait_quiet();
 endtask
 
+// The partner of a copy must be a state of the LFSR between the seed load,
+// which comes no earlier than from, and the copy's first ACT
+task automatic check_partner(int index, logic [63:0] entropy, longint from);
+  int limit;
+  int steps;
+  limit = int'(copy_start_seen[index] - from);
+  steps = lfsr_steps(lfsr_seed(entropy), partners_seen[index], limit);
+  if (steps < 0)
+    fail($sformatf("partner 0x%05h of copy %0d is no LFSR state within %0d steps of the seed from 0x%016h",
+                   partners_seen[index], index + 1, limit, entropy));
+  $display("epoch: partner of copy %0d is LFSR state %0d of at most %0d", index + 1, steps, limit);
+endtask
+
+// A row of the bank whose hash A set is set_a and whose hash B set lies in
+// RIT macro 2
+function automatic logic [16:0] hash_b_low_row(logic [4:0] bank, int set_a, logic [16:0] start);
+  logic [16:0] row;
+  row = start;
+  while (rit_set_a(bank, row) != set_a || rit_set_b(bank, row) >= 256)
+    row = row + 1;
+  return row;
+endfunction
+
 task automatic run_epoch();
   timing_t     t;
   logic [63:0] key_1;
@@ -975,6 +1073,7 @@ task automatic run_epoch();
   logic [21:0] sleeper;
   logic [31:0] got;
   longint      copies;
+  longint      seed_from;
   int          pulls;
   bit          seen_sweep;
   bit          busy;
@@ -987,14 +1086,17 @@ task automatic run_epoch();
   power_up();
   if (tracker_model.key != key_1)
     fail("first pull did not deliver the first key");
+  seed_from = entropy_delivered_cycle[entropy_delivered.size() - 2];
   t = timing_short();
   program_engine(t, 4, 1);
   reg_write(A_EPOCH_REFS, 4);
   reg_write(A_UNSWAP_MARGIN, 2);
 
-  // epoch 1: two swaps, one row left just below the threshold
+  // epoch 1: two swaps, one row left just below the threshold; the second
+  // aggressor shares the first one's hash A set, so its entry goes to hash B
+  // in macro 2
   aggressors[0] = {5'd2, 17'h0_2222};
-  aggressors[1] = {5'd9, 17'h1_0999};
+  aggressors[1] = {5'd9, hash_b_low_row(9, rit_set_a(2, 17'h0_2222), 17'h1_0999)};
   sleeper = {5'd17, 17'h0_4567};
   foreach (aggressors[i]) begin
     push_intent(I_WR, aggressors[i][21:17], aggressors[i][16:0], 32, 4);
@@ -1009,9 +1111,18 @@ task automatic run_epoch();
   wait_copies(2);
   wait_engine_idle();
   reg_expect(A_RIT_ENTRIES, 32'h3FFF, 4, "RIT after two swaps");
+  check_partner(0, key_1, seed_from);
+  check_partner(1, key_1, seed_from);
+
+  // the last RIT lookup before the walker reads the macro-2 set that holds
+  // the second aggressor's entry, so a scan that skips that macro sees it
+  push_intent(I_RD, aggressors[1][21:17], aggressors[1][16:0], 0);
+  push_intent(I_PRE, aggressors[1][21:17]);
+  wait_quiet();
 
   // flip: four REFs, then a fresh pull, the walker restores both pairs
   pulls = entropy_delivered.size();
+  seed_from = cycle;
   refs(4);
   cycles(100);
   reg_expect(A_EPOCHS, '1, 1, "EPOCHS after epoch_refs REFs");
@@ -1056,10 +1167,12 @@ task automatic run_epoch();
     fail($sformatf("epoch 2 copy of bank %0d row 0x%05h, expected bank %0d row 0x%05h",
                    copies_seen[copies][21:17], copies_seen[copies][16:0], rows[pushed_at][21:17],
                    rows[pushed_at][16:0]));
+  check_partner(int'(copies), key_2, seed_from);
   wait_engine_idle();
 
   // second flip returns the epoch bit and the first key; the sweep must have
   // cleared the sleeper's count, so one more ACT raises nothing
+  seed_from = cycle;
   refs(4);
   cycles(100);
   reg_expect(A_EPOCHS, '1, 2, "EPOCHS after the second flip");
@@ -1095,6 +1208,7 @@ task automatic run_epoch();
   wait_copies(copies + 1);
   if (copies_seen[copies] != sleeper)
     fail("the sleeper's fourth ACT after the second flip raised no swap");
+  check_partner(int'(copies), key_1, seed_from);
   wait_engine_idle();
   reg_expect(A_SWAPS, '1, 4, "SWAPS after the sleeper's swap");
 endtask
@@ -1442,6 +1556,105 @@ task automatic run_timing();
     end
   end
   wait_copies(1);
+  sched_mode = MODE_DIRECTED;
+  exact_spacing();
+endtask
+
+// Slot-0 commands in order, for the spacing probes
+typedef struct {
+  longint     shown;
+  logic [3:0] cmd;
+  logic [4:0] bank;
+} shown_t;
+
+shown_t slot0_shown [$];
+
+always @(posedge clk)
+  if (phy_cmd0_valid) begin
+    slot0_shown.push_back('{cycle, phy_cmd0[3:0], {phy_cmd0[6:4], phy_cmd0[8:7]}});
+    if (slot0_shown.size() > 8)
+      void'(slot0_shown.pop_front());
+  end
+
+// Two CAS commands offered back to back, the second after the first's
+// spacing only; both leave on slot 0 with nothing else in flight
+task automatic spacing_probe(intent_kind_t first, logic [4:0] first_bank, intent_kind_t second,
+                             logic [4:0] second_bank, int spacing, string rule);
+  shown_t a;
+  shown_t b;
+  int     expected;
+  push_intent(I_IDLE, 0, 0, 0, 40);
+  wait_quiet();
+  sched_untimed = 1;
+  push_intent(first, first_bank, 17'h0_0100 + first_bank, 16 * int'($urandom % 64));
+  push_intent(second, second_bank, 17'h0_0100 + second_bank, 16 * int'($urandom % 64));
+  wait_quiet();
+  sched_untimed = 0;
+  a = slot0_shown[slot0_shown.size() - 2];
+  b = slot0_shown[slot0_shown.size() - 1];
+  expected = ceil4(spacing) > 1 ? ceil4(spacing) : 1;
+  if (a.bank != first_bank || b.bank != second_bank || b.shown - a.shown != expected)
+    fail($sformatf("%s probe: %s bank %0d and %s bank %0d shown %0d cycles apart, expected %0d (%0d nCK)",
+                   rule, cmd_name(a.cmd), a.bank, cmd_name(b.cmd), b.bank, b.shown - a.shown, expected, spacing));
+endtask
+
+// Distinct CAS spacings, checked exactly on slot 0, then a copy under random
+// writes at the same spacings on both slots
+task automatic exact_spacing();
+  timing_t t;
+  longint  copies;
+
+  // a swap in flight needs its bank closed to finish
+  wait_quiet();
+  reg_write(A_CTRL, 0);
+  push_intent(I_PREA);
+  wait_quiet();
+  wait_engine_idle();
+  while (copy_running)
+    @(posedge clk);
+  t = timing_short();
+  t.t_ccd_s = 9;
+  t.t_ccd_l = 14;
+  t.t_ccd_l_wr = 20;
+  t.t_wtr_s = 5;
+  t.t_wtr_l = 11;
+  t.t_rtw = 13;
+  program_timing(t);
+
+  // banks 8 and 9 share bank group 2, bank 4g is in group g
+  push_intent(I_ACT, 9, 17'h0_0109);
+  for (int g = 0; g < 8; g++)
+    push_intent(I_ACT, 4 * g, 17'h0_0100 + 4 * g);
+  wait_quiet();
+  spacing_probe(I_WR, 8, I_RD, 9, t.t_wtr_l, "tWTR_L");
+  spacing_probe(I_WR, 8, I_RD, 16, t.t_wtr_s, "tWTR_S");
+  spacing_probe(I_WR, 16, I_RD, 8, t.t_wtr_s, "tWTR_S");
+  spacing_probe(I_RD, 8, I_WR, 16, t.t_rtw, "tRTW, other group");
+  spacing_probe(I_RD, 8, I_WR, 9, t.t_rtw, "tRTW, same group");
+  spacing_probe(I_WR, 8, I_WR, 16, t.t_ccd_s, "tCCD_S for WR");
+  spacing_probe(I_WR, 8, I_WR, 9, t.t_ccd_l_wr, "tCCD_L_WR");
+  spacing_probe(I_RD, 16, I_RD, 9, t.t_ccd_s, "tCCD_S for RD");
+  spacing_probe(I_RD, 8, I_RD, 9, t.t_ccd_l, "tCCD_L");
+  for (int g = 0; g < 8; g++)
+    if (g != 2) begin
+      spacing_probe(I_RD, 8, I_WR, 4 * g, t.t_rtw, "tRTW, other group");
+      spacing_probe(I_WR, 8, I_WR, 4 * g, t.t_ccd_s, "tCCD_S for WR");
+    end
+  push_intent(I_PREA);
+  wait_quiet();
+  $display("timing: exact CAS spacing probes done, cycle %0d", cycle);
+
+  copies = swaps_seen;
+  reg_write(A_THRESHOLD, 4);
+  tracker_model.threshold = 4;
+  cfg_threshold = 4;
+  reg_write(A_CTRL, 1);
+  random_banks = 32'hFFFF_FFFF;
+  random_rows = 3;
+  random_density = 80;
+  random_write_pct = 60;
+  sched_mode = MODE_RANDOM;
+  wait_copies(copies + 1);
   sched_mode = MODE_DIRECTED;
 endtask
 

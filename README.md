@@ -47,8 +47,9 @@ own copy commands in DRAM timing, see runs and doc/spec.rst), the cell count
 (the tracker, the hazard window with its timing checker and the MBIST
 controller are each larger than planned), the RIT's capacity against 4,096
 swaps per epoch, and two ranks sharing a subchannel, which needs an arbiter
-outside this block (doc/interface.rst). Mutants run in CI and catch 24 of
-30 against 26 needed; the survivors are listed in `signoff/pending`.
+outside this block (doc/interface.rst). Mutants run in CI and catch 27 of
+30 over all modules and 17 of 20 in control logic; the weaknesses behind
+the survivors are listed in `tb/pending`.
 
 ## Use
 
