@@ -57,3 +57,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------------------
+# Test ports in the functional modes
+# ------------------------------------------------------------------------------
+
+# The specification gives test ports a budget only in scan shift. In func
+# and mbist they take the PHY side's 500 ps, which the constraints give them.
+[[timing.port]]
+name      = "test_*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -28,11 +28,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The fakeram views are typical only, so their arcs and checks take 10%
+# The fakeram views are typical only, so their arcs take 10% either way and
+# their checks 10% more; a smaller early check would make hold easier
 set macro_cells [get_lib_cells {*/fakeram7_256x256 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $macro_cells
 set_timing_derate -late  1.10 -cell_delay $macro_cells
-set_timing_derate -early 0.90 -cell_check $macro_cells
 set_timing_derate -late  1.10 -cell_check $macro_cells
 
 # ------------------------------------------------------------------------------

@@ -13,7 +13,10 @@ source $sdc_dir/clocks.sdc
 # Mode
 # ------------------------------------------------------------------------------
 
+# The reset synchronizers take their pins straight through
 set_case_analysis 1 [get_ports test_mode]
+
+# Every scan flop takes its scan input
 set_case_analysis 1 [get_ports test_se]
 
 # Both resets are held inactive while the chains shift. With test_mode set
