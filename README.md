@@ -49,7 +49,7 @@ controller are each larger than planned), the RIT's capacity against 4,096
 swaps per epoch, and two ranks sharing a subchannel, which needs an arbiter
 outside this block (doc/interface.rst). Mutants run in CI and catch 27 of
 30 over all modules and 17 of 20 in control logic; the weaknesses behind
-the survivors are listed in `tb/pending`.
+the survivors are listed in `signoff/pending`.
 
 ## Use
 
