@@ -162,8 +162,10 @@ test or run that covers it.
        checks that ``sch_ready`` stays low for at least a whole swap and at
        most the whole swap, 64 cycles and the bank's drain
 
-The bench runs named above pass on the design. The models and the flow
-runs have not been run on it yet. A claim that lets one ACT to the
+The bench runs named above pass on the design, and both protocol models
+pass with ``make model``. The flow has reached detailed placement only, so
+the rows on the clock tree, the power grid and IR drop are not covered
+yet. A claim that lets one ACT to the
 aggressor pass in the claim cycle still issues that ACT before segment 1,
 so the sweep at the claim sees only the order and the data at the ports,
 not the exact claim cycle.

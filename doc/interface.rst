@@ -482,7 +482,10 @@ against every earlier issue on both slots and leaves if it is legal.
 Forwarded commands have strict priority within the cycle. The engine command
 is then checked against every earlier issue and also against the slot-0
 command of the same cycle, 2 nCK earlier, and it leaves only if it is still
-legal. Both slots can issue in one cycle.
+legal. Both slots can issue in one cycle. While a forwarded command waits at
+the head of the issue stage for its timing, an engine ACT, RD or WR does not
+leave, so the engine never pushes a waiting forwarded command further out.
+The engine's PRE may still leave.
 
 The timing registers, WR_LAT and HAZARD_CYCLES may be written only while the
 engine is idle, which means that no request is outstanding and STATUS.busy is

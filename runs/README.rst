@@ -57,3 +57,5 @@ given once the run reaches the stage that judges them.
 - ``r02_trial_placement.rst``: the trial netlist placed on the designed
   floorplan.
 - ``r03_placement.rst``: the same with the constraint and RIT fixes of r02.
+- ``b01_workload_rate.rst``: the workload's request rate at the bench, its
+  causes and the slot-1 yield that followed.
