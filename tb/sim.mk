@@ -5,3 +5,9 @@
 .PHONY: sim
 sim:
 	sh tb/run.sh
+
+# Unit benches of the wrappers, bridges, registers, MBIST, window and sequencer
+.PHONY: unit
+unit:
+	sh tb/unit/run_misc_units.sh
+	sh tb/unit/run_window_seq.sh

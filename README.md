@@ -21,8 +21,9 @@ The block is not signed off. The RTL, testbench, protocol models and
 reference model are complete, every bench run passes on the RTL, and the
 trial netlist is placed on the designed floorplan with positive slack at
 SS. Clock tree, routing, GDS, IR drop and the full sign-off run are not
-built yet. The figures below come from commit ff98d69 and the runs it names
-(runs/README.rst).
+built yet. The placement figures come from commit ff98d69 (run r03); the
+bench, coverage and mutant results from commit 582d170 (`make ci`). The runs
+are listed in runs/README.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,7 +40,7 @@ built yet. The figures below come from commit ff98d69 and the runs it names
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 3,367 (median 3,621) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500` |
 | Cell count | about 50,000 | 85,391 at synthesis | run r03 |
-| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run ... --only lock,design,bench` |
+| Testbench runs on the RTL | all pass | 12 of 12; coverage and mutants pass | `make ci` |
 
 Open items are listed with their figures in `signoff/pending`. The main ones
 are the workload rate (the power-virus workload conflicts with the engine's
@@ -61,6 +62,7 @@ Verilog, Python 3 and, for the protocol models, the Debian package rumur.
 |---|---|
 | `make ci` | the CI test command: `signoff` lock, design and bench checks, the flow through global placement with its constraint, macro, grid and floorplan checks, and `signoff run --early` on the placed database |
 | `make sim` | builds the testbench with Verilator and runs all twelve runs |
+| `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window and sequencer |
 | `make place` | synthesis, floorplan, power grid, pins, scan and placement into build/flow |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
 | `make cts route gds signoff` | not built yet; each says so and fails |
