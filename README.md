@@ -60,7 +60,7 @@ Verilog, Python 3 and, for the protocol models, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: `signoff` lock, design and bench checks, the flow through global placement with its constraint, macro, grid and floorplan checks, and `signoff run --early` on the placed database |
+| `make ci` | the CI test command: `signoff` lock, design and bench checks, the flow through global placement with its constraint, macro, grid and floorplan checks, and `signoff run --early` on the placed database; about an hour (57 minutes at commit 582d170, ending '8 passed, 0 failed') |
 | `make sim` | builds the testbench with Verilator and runs all twelve runs |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window and sequencer |
 | `make place` | synthesis, floorplan, power grid, pins, scan and placement into build/flow |
