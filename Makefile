@@ -41,6 +41,10 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/tcl/core_size.tcl flow/tcl/scan_replace.
                   flow/tcl/macro_place.tcl flow/tcl/pdn.tcl
 GPL_INPUTS      = $(STAMPS)/floorplan flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
 PLACE_INPUTS    = $(STAMPS)/gpl
+CTS_INPUTS      = $(STAMPS)/place flow/tcl/cts_pre.tcl flow/tcl/post_cts.tcl
+GRT_INPUTS      = $(STAMPS)/cts
+ROUTE_INPUTS    = $(STAMPS)/grt
+FINAL_INPUTS    = $(STAMPS)/route flow/tcl/final_pre.tcl
 
 # Settings from the command line that change a result
 STAGE_SETTINGS  = RTL=$(RTL) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
@@ -75,10 +79,22 @@ gpl: floorplan
 place: gpl
 	$(call stage,place,$(PLACE_INPUTS),$(ORFS_RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
-.PHONY: cts route gds signoff
-cts route gds signoff:
-	@echo "$@: not built yet; the flow ends at detailed placement"
-	@exit 1
+.PHONY: cts grt route final gds
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),$(ORFS_RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call stage,grt,$(GRT_INPUTS),$(ORFS_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+
+route: grt
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_RESULTS)/5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),$(ORFS_RESULTS)/6_final.odb,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+gds: final
+	$(call stage,gds,$(STAMPS)/final,$(ORFS_RESULTS)/6_final.gds,$(ORFS) do-gds)
+
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -125,13 +141,108 @@ ci-checks-fail: gpl
 ci-flow: synth floorplan gpl ci-checks
 
 # ------------------------------------------------------------------------------
-# Supply bumps
+# Supply bumps and macro views
 # ------------------------------------------------------------------------------
 
-.PHONY: bumps
+BUMP_SETTINGS = $(foreach key,BUMP_PITCH BUMP_OFFSET BUMP_PAD,\
+                $(key)=$(shell sed -n 's/^export $(key) *= *//p' $(CONFIG)))
+BUMPS_TOML    = signoff/sparrow_rrs.bumps.toml
+
+# The feed points are committed for sign-off; a floorplan whose grid moves
+# them fails here until the file is written again with make bumps-update
+.PHONY: bumps bumps-update macro-lib
 bumps: floorplan
-	CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb BUMPS_OUT=$(BUILD)/bumps.toml \
+	CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb BUMPS_OUT=$(BUILD)/bumps.toml $(BUMP_SETTINGS) \
 	    $(OPENROAD) scripts/bumps.tcl
+	diff -q <(grep -v '^#' $(BUILD)/bumps.toml) <(grep -v '^#' $(BUMPS_TOML))
+
+bumps-update: floorplan
+	CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb BUMPS_OUT=$(BUMPS_TOML) $(BUMP_SETTINGS) \
+	    $(OPENROAD) scripts/bumps.tcl
+
+macro-lib:
+	python3 scripts/macro_lib.py build/macro_lib fakeram7_256x256 fakeram_256x64
+
+# ------------------------------------------------------------------------------
+# Sign-off and the project's own checks
+# ------------------------------------------------------------------------------
+
+FINAL_DB      ?= $(ORFS_RESULTS)/6_final.odb
+CORNER_NAMES   = SS TT FF
+CHECK_VT       = $(OPENROAD) scripts/check_vt.tcl
+CHECK_BUMPS    = CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_bumps.tcl
+
+.PHONY: signoff signoff-run own-checks check-vt check-vt-fails check-bumps check-bumps-fails \
+        clock-tree clock-tree-fails reset-xsim reset-xsim-fails
+
+signoff: gds macro-lib bumps
+	$(MAKE) --no-print-directory -k own-checks signoff-run
+
+signoff-run: macro-lib
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+own-checks: check-floorplan check-vt check-vt-fails check-bumps check-bumps-fails \
+            clock-tree clock-tree-fails reset-xsim reset-xsim-fails
+
+check-vt:
+	CHECK_DB=$(FINAL_DB) $(CHECK_VT) 2>&1 | tee $(BUILD)/check_vt.log
+
+# The check must reject a design with every second LVT cell made SLVT
+check-vt-fails:
+	@if CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/vt_slvt_swap.tcl \
+	    $(CHECK_VT) > $(BUILD)/check_vt_bad.log 2>&1; then \
+	    echo "check_vt passed an SLVT share over the limit"; exit 1; \
+	fi; \
+	grep "^FAIL SLVT" $(BUILD)/check_vt_bad.log
+
+check-bumps:
+	BUMPS=$(BUMPS_TOML) $(CHECK_BUMPS) 2>&1 | tee $(BUILD)/check_bumps.log
+
+# The check must reject a point off its strap, one under the wrong net and a
+# malformed line
+check-bumps-fails:
+	@for case in off_strap wrong_net; do \
+	    if BUMPS=$(BUMPS_TOML) CHECK_EDIT=tests/cases/bumps_$$case.tcl \
+	        $(CHECK_BUMPS) > $(BUILD)/check_bumps_$$case.log 2>&1; then \
+	        echo "check_bumps passed the case bumps_$$case"; exit 1; \
+	    fi; \
+	done; \
+	if BUMPS=tests/cases/bumps_unparsed.toml $(CHECK_BUMPS) > $(BUILD)/check_bumps_unparsed.log 2>&1; then \
+	    echo "check_bumps passed the case bumps_unparsed"; exit 1; \
+	fi; \
+	grep "^FAIL VDD point .* is not on an M9 wire" $(BUILD)/check_bumps_off_strap.log; \
+	grep "^FAIL VSS point .* is in the pad of the VDD bump" $(BUILD)/check_bumps_wrong_net.log; \
+	grep "^FAIL line .* is not parsed" $(BUILD)/check_bumps_unparsed.log
+
+# Insertion delay and skew at every corner, one session a corner
+clock-tree:
+	@rm -f $(BUILD)/clock_tree.txt
+	@status=0; for corner in $(CORNER_NAMES); do \
+	    CHECK_DB=$(FINAL_DB) CORNER=$$corner CHECK_OUT=$(BUILD)/clock_tree.txt \
+	        $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD)/clock_tree_$$corner.log 2>&1 || status=1; \
+	    grep "^PASS\|^FAIL" $(BUILD)/clock_tree_$$corner.log; \
+	done; exit $$status
+
+# The check must reject the placed design, which has no tree
+clock-tree-fails:
+	@if CHECK_DB=$(PLACED_DB) CORNER=SS $(OPENROAD) scripts/clock_tree_report.tcl \
+	    > $(BUILD)/clock_tree_bad.log 2>&1; then \
+	    echo "clock_tree_report passed a design without a clock tree"; exit 1; \
+	fi; \
+	grep "^FAIL clk at SS" $(BUILD)/clock_tree_bad.log
+
+reset-xsim:
+	scripts/reset_xsim.sh $(FINAL_DB)
+
+reset-xsim-fails:
+	@mkdir -p build/xsim
+	@if RESET_XSIM_BUILD=build/xsim/fails scripts/reset_xsim.sh $(FINAL_DB) \
+	    tests/cases/reset_x_cmd1_valid.tcl > build/xsim/fails.log 2>&1; then \
+	    echo "reset_xsim passed a phy_cmd1_valid flop without reset"; exit 1; \
+	fi; \
+	if ! grep "^FAIL phy_cmd1_valid" build/xsim/fails.log; then \
+	    echo "reset_xsim failed, but not on phy_cmd1_valid"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Models and simulation
@@ -157,7 +268,7 @@ SIGNOFF_CONFIG = signoff/sparrow_rrs.toml
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow ci-early
 
-ci-signoff:
+ci-signoff: macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci-early: gpl

@@ -120,6 +120,27 @@ export MAX_ROUTING_LAYER    = M7
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# SLVT buffers throughout, with free branches balanced level by level
+# against the gated ones. Leaf clusters of 30 flops within 80 um cut a
+# level of the tree (trial on run r03: bulk of the flops 360 to 380 ps at
+# SS against 380 to 420 with the default clusters and BUFx4 leaves).
+export CTS_ARGS               = -sink_clustering_enable -balance_levels -repair_clock_nets \
+                                -sink_clustering_size 30 -sink_clustering_max_diameter 80 \
+                                -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                                -root_buf BUFx24_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/cts_pre.tcl
+
 # The SDC is read again once the tree is built, so port budgets follow it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/tcl/post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the grid analysis
+export PRE_FINAL_REPORT_TCL   = $(FLOW_DIR)/tcl/final_pre.tcl
+
+# Timing is judged per mode by scripts/report_timing.tcl, so the flow's own
+# metric reports, several minutes a stage at this size, are left out
+export SKIP_REPORT_METRICS    = 1
