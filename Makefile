@@ -97,6 +97,30 @@ gds: final
 
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF, netlist, SPEF, a Liberty view per corner and the constraints of
+# each mode, each corner and mode in a session of its own
+VIEWS = build/views
+
+.PHONY: views
+views: gds
+	mkdir -p $(VIEWS)
+	cp $(ORFS_RESULTS)/6_final.gds $(VIEWS)/sparrow_rrs.gds
+	for corner in $(CORNER_NAMES); do \
+	    CHECK_DB=$(FINAL_DB) VIEWS=$(VIEWS) CORNER=$$corner \
+	        $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/write_$$corner.log 2>&1 \
+	        || { tail $(VIEWS)/write_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift mbist; do \
+	    CHECK_DB=$(FINAL_DB) VIEWS=$(VIEWS) CORNER=SS MODE=$$mode \
+	        $(OPENROAD) scripts/write_views.tcl > $(VIEWS)/write_$$mode.log 2>&1 \
+	        || { tail $(VIEWS)/write_$$mode.log; exit 1; }; \
+	done
+	ls -l $(VIEWS)
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 

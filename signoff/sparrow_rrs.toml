@@ -86,3 +86,71 @@ name      = "test_*"
 modes     = ["func", "mbist"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Engine commands on the second slot are ACT, RD, WR and PRE (codes 1 to 4),
+# and their bursts start on 16-column boundaries
+[[allow]]
+what   = "constant_output"
+names  = ["phy_cmd1[3]", "phy_cmd1[26]", "phy_cmd1[27]", "phy_cmd1[28]", "phy_cmd1[29]"]
+reason = "command codes of the second slot never set bit 3, and its bursts are aligned to 16 columns"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]",
+          "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field, the swap threshold, has 19 bits; higher write data bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_rst_sync.sync_stage1", "u_rst_sync.sync_stage2"]
+reason = "core reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_reg_n"]
+to     = ["u_rst_reg_sync.sync_stage1", "u_rst_reg_sync.sync_stage2"]
+reason = "register reset, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_sync.dist_stage2"]
+to     = ["u_reg_bridge.u_sync_core_reset.stage1"]
+reason = "the register bridge sees the core reset through its own synchronizer and drops a pending request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["test_mbist"]
+to     = ["u_mbist_pin_sync.stage1"]
+reason = "the MBIST start pin is asynchronous"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request", "u_reg_bridge.done", "u_ent_bridge.pull", "u_ent_bridge.offered"]
+reason = "four-phase handshakes of the register and entropy bridges, one rrs_sync each way"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.hold_we"]
+reason = "held from the register request until the core's done returns, and read only once the request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.rdata_hold"]
+to     = ["u_reg_bridge.reg_rdata"]
+reason = "read data held by the core until the register side has seen done and acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ent_bridge.captured"]
+to     = ["u_ent_bridge.ent_data"]
+reason = "entropy word held from the offer until the core withdraws its pull"

@@ -1,0 +1,66 @@
+# ------------------------------------------------------------------------------
+# write_views.tcl  Hand-off views of the routed block
+# ------------------------------------------------------------------------------
+# CHECK_DB=6_final.odb VIEWS=folder CORNER=SS|TT|FF [MODE=func|shift|mbist]
+#     openroad -exit scripts/write_views.tcl
+# Without MODE: the Liberty view of the corner, and at TT also the LEF, the
+# netlist and the SPEF. With MODE: that mode's constraints as read.
+
+set corner $::env(CORNER)
+set views  $::env(VIEWS)
+file mkdir $views
+
+# ------------------------------------------------------------------------------
+# Design at one corner
+# ------------------------------------------------------------------------------
+
+# One corner a session: with several loaded, the fast view takes the slow
+# clock-to-output and hides hold misses at the top
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {LVT SLVT} {
+    foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*] {
+        read_liberty $file
+    }
+}
+read_liberty $lib_dir/fakeram7_256x256.lib
+read_liberty $lib_dir/fakeram_256x64.lib
+read_db $::env(CHECK_DB)
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+set ::env(FLOW_DIR) [pwd]/flow
+set ::clock_tree_built 1
+
+# ------------------------------------------------------------------------------
+# Constraints of one mode
+# ------------------------------------------------------------------------------
+
+# A session a mode, since case analysis of one mode would stay in the next
+if {[info exists ::env(MODE)]} {
+    source flow/sdc/$::env(MODE).sdc
+    write_sdc -no_timestamp $views/sparrow_rrs_$::env(MODE).sdc
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Timing view
+# ------------------------------------------------------------------------------
+
+source flow/sdc/func.sdc
+
+# The model would count the clock port's driver into every arc, so the
+# clock ports are driven ideally here
+set_drive 0 [get_ports {clk clk_reg}]
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name sparrow_rrs_$corner $views/sparrow_rrs_$corner.lib
+
+if {$corner ne "TT"} { exit }
+
+# ------------------------------------------------------------------------------
+# Physical views, netlist and parasitics
+# ------------------------------------------------------------------------------
+
+write_abstract_lef -bloat_occupied_layers $views/sparrow_rrs.lef
+write_verilog -remove_cells [find_physical_only_masters] $views/sparrow_rrs.v
+write_spef $views/sparrow_rrs.spef
