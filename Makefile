@@ -197,7 +197,8 @@ CHECK_VT       = $(OPENROAD) scripts/check_vt.tcl
 CHECK_BUMPS    = CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/check_bumps.tcl
 
 .PHONY: signoff signoff-run own-checks check-vt check-vt-fails check-bumps check-bumps-fails \
-        clock-tree clock-tree-fails reset-xsim reset-xsim-fails
+        clock-tree clock-tree-fails check-chains check-chains-fails scan-shift scan-shift-fails \
+        reset-xsim reset-xsim-fails
 
 signoff: gds macro-lib bumps
 	$(MAKE) --no-print-directory -k own-checks signoff-run
@@ -206,7 +207,8 @@ signoff-run: macro-lib
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
 
 own-checks: check-floorplan check-vt check-vt-fails check-bumps check-bumps-fails \
-            clock-tree clock-tree-fails reset-xsim reset-xsim-fails
+            clock-tree clock-tree-fails check-chains check-chains-fails scan-shift scan-shift-fails \
+            reset-xsim reset-xsim-fails
 
 check-vt:
 	CHECK_DB=$(FINAL_DB) $(CHECK_VT) 2>&1 | tee $(BUILD)/check_vt.log
@@ -254,6 +256,43 @@ clock-tree-fails:
 	    echo "clock_tree_report passed a design without a clock tree"; exit 1; \
 	fi; \
 	grep "^FAIL clk at SS" $(BUILD)/clock_tree_bad.log
+
+# Scan chains traced in the database, then shifted through in simulation
+CHECK_CHAINS   = $(OPENROAD) scripts/check_chains.tcl
+
+check-chains:
+	CHECK_DB=$(FINAL_DB) $(CHECK_CHAINS) 2>&1 | tee $(BUILD)/check_chains.log
+
+# Each edit breaks one rule in memory, and the check must name it
+check-chains-fails:
+	@expect() { \
+	    log=$(BUILD)/check_chains_$$1.log; \
+	    if CHECK_DB=$(FINAL_DB) CHECK_EDIT=tests/cases/chains_$$1.tcl $(CHECK_CHAINS) > $$log 2>&1; then \
+	        echo "check_chains passed chains_$$1"; exit 1; \
+	    fi; \
+	    grep -m1 -E "$$2" $$log || { echo "check_chains failed chains_$$1, but not on $$2"; exit 1; }; \
+	}; \
+	expect cut_link    '^FAIL chain 5: .* reaches no SI pin'; \
+	expect swap_clocks '^FAIL chain 16 on clk_reg holds flop .* clocked from .clk.$$'; \
+	expect sync_end    "^FAIL chain 0 ends on .*synchronizer's first stage"; \
+	expect scan_enable '^FAIL flop .* takes its scan enable from elsewhere than test_se'
+
+scan-shift:
+	scripts/scan_shift.sh $(FINAL_DB) 2>&1 | tee $(BUILD)/scan_shift.log
+
+# Each edit cuts one chain in the netlist copy, and only that chain may fail
+scan-shift-fails:
+	@expect() { \
+	    log=$(BUILD)/scan_shift_$$1.log; \
+	    if SCAN_EDIT=tests/cases/scan_shift_$$1.tcl SCAN_WORK=build/scan/shift_$$1 \
+	        scripts/scan_shift.sh $(FINAL_DB) > $$log 2>&1; then \
+	        echo "scan_shift passed scan_shift_$$1"; exit 1; \
+	    fi; \
+	    grep -E "^FAIL chain +$$2 " $$log || { echo "scan_shift failed scan_shift_$$1, but not on chain $$2"; exit 1; }; \
+	    [ "$$(grep -c '^PASS chain' $$log)" -eq 16 ] || { echo "scan_shift_$$1 failed other chains too"; exit 1; }; \
+	}; \
+	expect open_si 3; \
+	expect skip_flop 12
 
 reset-xsim:
 	scripts/reset_xsim.sh $(FINAL_DB)
