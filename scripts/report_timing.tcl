@@ -1,11 +1,14 @@
 # ------------------------------------------------------------------------------
-# report_timing.tcl  Setup slack of a placed database at SS
+# report_timing.tcl  Setup and hold slack of a database in one mode
 # ------------------------------------------------------------------------------
-# DB=database MODE=func|shift|mbist openroad -exit scripts/report_timing.tcl
+# DB=database MODE=func|shift|mbist [CORNER=SS|TT|FF] [TREE=1]
+#     openroad -exit scripts/report_timing.tcl
+# TREE=1 propagates the built clock tree; routed databases are extracted.
 
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT SLVT} {
-    foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_SS_*.lib*] {
+    foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_*.lib*] {
         read_liberty $file
     }
 }
@@ -15,10 +18,26 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_db $::env(DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set ::env(FLOW_DIR) [pwd]/flow
+if {[info exists ::env(TREE)]} {
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer M5
+}
+
+# Wires as routed, else as estimated from placement
+if {[grt::have_detailed_route [ord::get_db_block]]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 source flow/sdc/$::env(MODE).sdc
-estimate_parasitics -placement
 
 report_worst_slack -max
 report_tns
+report_worst_slack -min
+report_tns -min
 report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 12 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew}
