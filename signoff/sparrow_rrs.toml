@@ -67,6 +67,11 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [power]
 workload = "test=workload"
 
+# The feed points are generated from the floorplan by make bumps
+[[rebuilt]]
+committed = "signoff/sparrow_rrs.bumps.toml"
+built     = "build/flow/bumps.toml"
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
