@@ -89,22 +89,23 @@ test or run that covers it.
        add to 61.7 mW against 25 mW.
      - serious
      - The sign-off reads run-time macro views without the placeholder power
-       groups. The M8 and M9 straps are wider over the tracker and copy
-       regions.
-     - The flow's first static IR run, not run yet
+       groups (``make macro-lib``), so each macro draws only the
+       specification's power. The M8 and M9 straps are not widened yet.
+     - Sign-off ``power`` and ``ir`` of run r04 (runs/r04_first_full_pass.rst)
    * - Gated clock branches
      - Balancing many gated branches breaks the 350 ps insertion limit, and
        leaving them unbalanced breaks the 80 ps skew.
      - serious
-     - About 30 coarse gates, SLVT clock cells and free leaves delayed after
-       the tree.
-     - The flow's first clock tree run with the insertion and skew script,
-       not run yet
+     - 38 coarse gates made SLVT, SLVT clock buffers and the SRAM clock pins
+       moved onto register leaves. Free leaves are not delayed yet, and run
+       r04 misses both limits (``clk`` 461 ps and 174 ps at SS).
+     - ``make clock-tree`` on run r04; still open
    * - Checkerboard bumps
      - Every bump column holds both nets, so one M9 strap cannot feed both.
      - minor
      - A VDD and a VSS M9 strap run side by side under each bump column.
-     - The flow's first power grid run with the bump script, not run yet
+     - ``make check-bumps`` on the floorplan of run r04, and sign-off ``ir``
+       fed from those points
    * - Two ranks on one subchannel
      - Two engines on one shared bus each find their own command legal, so
        an engine RD and the other rank's forwarded RD overlap on the data
@@ -163,9 +164,8 @@ test or run that covers it.
        most the whole swap, 64 cycles and the bank's drain
 
 The bench runs named above pass on the design, and both protocol models
-pass with ``make model``. The flow has reached detailed placement only, so
-the rows on the clock tree, the power grid and IR drop are not covered
-yet. A claim that lets one ACT to the
+pass with ``make model``. Run r04 took the design to a routed GDS, and the
+rows on the clock tree, the power grid and IR drop name its checks. A claim that lets one ACT to the
 aggressor pass in the claim cycle still issues that ACT before segment 1,
 so the sweep at the claim sees only the order and the data at the ports,
 not the exact claim cycle.

@@ -50,6 +50,25 @@ given once the run reaches the stage that judges them.
      - not run
      - 38,628 (56% of the core)
 
+   * - r04
+     - 26ec73a (placement), de5d0c5 (clock tree onwards)
+     - GDS
+     - see runs/r04_first_full_pass.rst
+     - see the record
+     - see the record
+     - 0 (global route)
+     - see the record
+     - see the record
+   * - r05
+     - de5d0c5 with the stock leaf clusters, on r04's placement
+     - global route, repair stopped
+     - +1.1 after repair at global route (flow's report)
+     - not read
+     - hold -196 at global route before repair, 1,257 endpoints (flow's report)
+     - 0
+     - not run
+     - not read
+
 2. Records
 ==========
 
@@ -57,5 +76,7 @@ given once the run reaches the stage that judges them.
 - ``r02_trial_placement.rst``: the trial netlist placed on the designed
   floorplan.
 - ``r03_placement.rst``: the same with the constraint and RIT fixes of r02.
+- ``r04_first_full_pass.rst``: the first clock tree, routing, GDS and
+  sign-off run, and the r05 trial of the stock leaf clusters.
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.

@@ -40,11 +40,14 @@ set ::env(FLOW_DIR) [pwd]/flow
 set ::clock_tree_built 1
 source flow/sdc/func.sdc
 
-# Extracted wires once routed, else the placement estimate
+# Extracted wires once routed, else the global-route or placement estimate
 if {[grt::have_detailed_route [ord::get_db_block]]} {
     set parasitics "extracted"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+} elseif {[grt::have_routes]} {
+    set parasitics "global-route"
+    estimate_parasitics -global_routing
 } else {
     set parasitics "estimated"
     estimate_parasitics -placement

@@ -1,0 +1,153 @@
+================================
+Run r04: first full pass to GDS
+================================
+
+1. Run
+======
+
+The RTL of commit 26ec73a was taken by ``make place NUM_CORES=8`` through
+detailed placement, and the clock tree, routing, fill, final report and GDS
+stages of commit de5d0c5 by ``make gds NUM_CORES=8`` on that placement. The
+placement stages read the same settings in both commits. It is the first
+run with the flow constraints that give ``test_se`` no input delay, the
+first clock tree and the first routing.
+
+2. Synthesis and floorplan
+==========================
+
+Synthesis gave 85,391 cells with 11,362.3 um2 of standard-cell area and
+25,855.2 um2 of macros (36,817 um2 in all). At the specification's 54%
+starting utilization and 1.2:1 outline, ``flow/tcl/core_size.tcl`` derived
+the following outline, which is fixed from this run on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Ratio
+     - Utilization
+   * - Core
+     - 287.820
+     - 239.490
+     - 1.2018
+     - 53.99%
+   * - Die (1.08 um margin)
+     - 289.980
+     - 241.650
+     - 1.2000
+     -
+
+3. Clock tree
+=============
+
+The tree stage swapped the 38 clock gates to ``ICGx2_ASAP7_75t_SL``, took
+the 13 SRAM clock pins off ``clk``, built the tree from SLVT buffers with
+leaf clusters of up to 30 flops within 80 um, and hung each SRAM on the leaf
+net with a flop nearest its clock pin. The SRAMs of the RIT column found
+their nearest flop 78 and 101 um away. After the SDC was read again, hold
+repair with the HB delay cells inserted 5,297 buffers (9,732 without them
+in a trial on run r03).
+
+The project's script (``scripts/clock_tree_report.tcl``) read the
+following insertion delay and global skew over every register and SRAM
+clock pin, with placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Earliest and latest pin
+   * - ``clk``
+     - SS
+     - 461 (rise), 491 (fall)
+     - 174 (rise), 182 (fall)
+     - MBIST read word at 287 ps, ``u_rit_ram0`` at 461 ps
+   * - ``clk``
+     - FF
+     - 372
+     - 152
+     -
+   * - ``clk_reg``
+     - SS
+     - 191
+     - 28
+     -
+   * - ``clk_reg``
+     - FF
+     - 135
+     - 21
+     -
+
+Both ``clk`` figures miss the specification's 350 ps and 80 ps. The bulk
+of the flops lies between 360 and 380 ps at SS. The trunk from the
+southwest pin to the root buffer takes about 130 ps of it, through two
+buffers that placement put on the long input wire, and the H-tree adds
+eight levels of about 25 ps. The SRAM leaves are the latest pins, because a
+leaf buffer sized for about 30 flop pins drives the macro's 25 fF pin over
+a stub of up to 100 um.
+
+4. Global routing
+=================
+
+Global routing converged after 17 extra iterations with no overflow, using
+23% of the resources on M2 to M7 (M3 36%, M2 32%, M7 8%) and 1,206,385 um
+of wire. Repair at global route fixed setup (worst -155 ps at a tracker
+forward word) but left 998 hold endpoints of which some could not be
+repaired (RSZ-0064).
+
+``scripts/report_timing.tcl`` on ``5_1_grt.odb`` with global-route
+parasitics read the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Hold TNS (ps)
+   * - func, SS
+     - -9.2 (``u_trk_ram3`` write data)
+     - -8.1
+     - -8.1
+   * - mbist, SS
+     - +1.7
+     - -8.1
+     - -8.1
+   * - func, FF
+     -
+     - -121.7
+     - -743.6
+
+The worst hold path shows the cause. The capture flop's clock pin
+(``u_tracker.data_forward_word[62]``) sees a slew of 589 ps and 196 ps of
+wire delay on its leaf net ``clknet_leaf_120_clk_regs``, whose 31 sinks
+span 49 by 12 um, while the launching flop's leaf is 95 ps earlier.
+
+::
+
+     30   59.2   22.0   89.8  341.7 ^ clkbuf_leaf_120_clk_regs/Y (BUFx16f_ASAP7_75t_SL)
+               589.0  195.6  537.3 ^ u_tracker.data_forward_word[62]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                             -121.6   slack (VIOLATED)
+
+Cause and next step: the leaf nets' global routes lie mostly on M2 and M3
+(``clknet_leaf_120_clk_regs`` has 130 of its 232 route guides on M2 and 7
+on M4), although the flow allows clock wires from M4 up. The next clock
+tree run must hold the leaf nets to M4 and above, or give them a wide rule,
+and give each SRAM clock pin its own buffer.
+
+5. Trial r05: stock leaf clusters
+=================================
+
+To see whether the leaf clusters of 30 flops within 80 um caused the slow
+leaves, run r05 built the tree again on r04's placement with the tool's
+own cluster settings. Its hold buffers fell from 5,297 to 4,752, but the
+flops still lay between 340 and 460 ps at SS, ``clk`` read 469 ps of
+insertion and 179 ps of skew, and hold at global route before repair was
+-196 ps over 1,257 endpoints (r04: -209 ps, 998 endpoints). The clusters
+are therefore not the cause. The run was stopped during hold repair at
+global route, to leave the machine's memory to r04's detailed routing.

@@ -56,16 +56,37 @@ the survivors are listed in `signoff/pending`.
 
 The project needs the `signoff` command installed on the machine, Yosys,
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator, Icarus
-Verilog, Python 3 and, for the protocol models, the Debian package rumur.
+Verilog, KLayout, Python 3 and, for the protocol models, the Debian package
+rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command: `signoff` lock, design and bench checks, the flow through global placement with its constraint, macro, grid and floorplan checks, and `signoff run --early` on the placed database; about an hour (57 minutes at commit 582d170, ending '8 passed, 0 failed') |
+| `make ci` | the CI test command: `signoff` lock, design, bench, coverage and mutant checks, the flow through global placement with its constraint, macro, grid and floorplan checks, and `signoff run --early` on the placed database; about an hour (57 minutes at commit 582d170, ending '8 passed, 0 failed') |
 | `make sim` | builds the testbench with Verilator and runs all twelve runs |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window and sequencer |
 | `make place` | synthesis, floorplan, power grid, pins, scan and placement into build/flow |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | the clock tree, global routing, detailed routing with fill cells, the final database and the GDS, each from the stage before |
+| `make signoff` | everything to the GDS, then the project's own checks (`make own-checks`) and the whole `signoff run` (`make signoff-run`, with `SIGNOFF_ARGS=--record` to renew runs/signoff.csv) |
+| `make views` | the hand-off views of the final database into build/views |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
-| `make cts route gds signoff` | not built yet; each says so and fails |
+
+The project's own checks, each with the bad inputs in tests/cases/ that it
+must reject, are listed in the following table.
+
+| Target | Check |
+|---|---|
+| `check-floorplan` | outline ratio, utilization, pin edges, macro orientation and keep-outs, routing layers |
+| `check-vt` | SLVT share of the standard cells, at most 32% |
+| `check-bumps` | every feed point on its own net's M9 strap under a pad of that net, bumps alternating at 50 um |
+| `clock-tree` | insertion delay (at most 350 ps) and skew (at most 80 ps) at every register and SRAM clock pin, at SS, TT and FF |
+| `check-chains` | 17 chains, one clock each, balanced within 2%, none ending on a synchronizer's first stage |
+| `scan-shift` | a shift simulation through every chain of the final netlist (Verilator) |
+| `reset-xsim` | a four-state simulation of the final netlist (Icarus) in which no control output is unknown after reset |
+
+The static IR limit of 3% per rail at 1.25 times the power-virus power is
+judged by `signoff` itself, whose `ir` check holds the drop at the
+workload's own power to 2.4% (static drop scales with current), so the
+project has no script of its own for it.
 
 Make build/ a link to a folder outside the checkout before a long run. A
 stage reruns when the content of its inputs changes.
