@@ -204,7 +204,7 @@ signoff: gds macro-lib bumps
 
 # --record renews runs/signoff.csv, which is committed with the run
 signoff-run: macro-lib
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/full
 
 own-checks: check-floorplan check-vt check-vt-fails check-bumps check-bumps-fails \
             clock-tree clock-tree-fails check-chains check-chains-fails scan-shift scan-shift-fails \

@@ -135,17 +135,20 @@ southwest corner, VDD and VSS alternating.
 Hand-off views
 ==============
 
-The hand-off views given in the following table are built by the Makefile
-from the signed-off database. The flow ends at detailed placement today, so
-none of them has been built yet.
+``make views`` builds the hand-off views given in the following table from
+the final database into build/views. Each Liberty view and each mode's
+constraints are written in a session of their own, so that no corner's
+delays mix into another's. The clock ports are driven ideally for the
+Liberty views, because a driving cell on the clock port would be counted
+into every arc. No view has been built from a signed-off database yet.
 
-==============  ===============================================  =============
-View            Content                                          Status
-==============  ===============================================  =============
-GDS             Layout of the block with its ECO                 not built yet
-LEF             Abstract with pins, obstructions and bumps       not built yet
-Liberty         Timing model at the slow and fast corners        not built yet
-Netlist         Verilog netlist after the ECO, scan stitched     not built yet
-SPEF            Extracted parasitics for each corner             not built yet
-SDC             Constraints for the func, shift and mbist modes  not built yet
-==============  ===============================================  =============
+==============  ===============================================  ==========================
+View            Content                                          File
+==============  ===============================================  ==========================
+GDS             Layout of the block                              ``sparrow_rrs.gds``
+LEF             Abstract with pins and obstructions              ``sparrow_rrs.lef``
+Liberty         Timing model at SS, TT and FF                    ``sparrow_rrs_SS.lib`` etc.
+Netlist         Verilog netlist, scan stitched, no fill cells    ``sparrow_rrs.v``
+SPEF            Extracted parasitics (one rule set in the kit)   ``sparrow_rrs.spef``
+SDC             Constraints of the func, shift and mbist modes   ``sparrow_rrs_func.sdc`` etc.
+==============  ===============================================  ==========================

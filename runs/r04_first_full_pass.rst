@@ -151,3 +151,49 @@ insertion and 179 ps of skew, and hold at global route before repair was
 -196 ps over 1,257 endpoints (r04: -209 ps, 998 endpoints). The clusters
 are therefore not the cause. The run was stopped during hold repair at
 global route, to leave the machine's memory to r04's detailed routing.
+
+6. The project's own checks on the global-routed database
+=========================================================
+
+The routed database is not written until detailed routing ends, so the
+project's checks were run on ``5_1_grt.odb``, whose netlist differs from
+the final one only by fill cells, with
+``make -k check-vt check-vt-fails check-bumps check-bumps-fails check-chains
+check-chains-fails scan-shift-fails reset-xsim-fails
+FINAL_DB=build/r04/5_1_grt.odb``, and ``make scan-shift`` and ``make
+reset-xsim`` on the same database. Every check passed and every bad input
+failed on its own rule (exit 0). The following table gives the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bad inputs
+   * - SLVT share
+     - 6.21% (5,855 of 94,252 cells)
+     - half the LVT cells swapped: 53.10%, fails
+   * - Bump feed points
+     - 240 points on their own M9 straps under 30 alternating bumps
+     - a point off its strap, a point under the wrong net, an unparsed line
+   * - Scan chains
+     - 16 chains of 875 or 876 flops on ``clk`` (0.11% apart), 139 on
+       ``clk_reg``
+     - a cut link, a flop of the other clock, a chain ending on a first
+       stage, a scan enable not from ``test_se``
+   * - Scan shift
+     - all 17 chains return their pattern after their own length (2,628
+       shifts)
+     - an open SI fails chain 3 alone, a skipped flop chain 12 alone
+   * - Four-state reset
+     - the eight control outputs are known from reset release, 600 cycles
+     - ``phy_cmd1_valid`` behind a flop without reset: 598 of 600 unknown
+   * - Clock tree
+     - fails, see section 3 and 4
+     - the placed design without a tree fails (53,124 ps)
+
+The sign-off command's size, structure, design, crossings and equivalence
+checks passed on the same database (``signoff run -D stage=5_1_grt --only
+function,logic``, stopped after those five, to leave memory to detailed
+routing), and its gate-level simulation of all twelve bench runs passed on
+``4_cts.odb`` (24 of 24 items).
