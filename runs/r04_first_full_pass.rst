@@ -84,12 +84,13 @@ clock pin, with placement parasitics.
      -
 
 Both ``clk`` figures miss the specification's 350 ps and 80 ps. The bulk
-of the flops lies between 360 and 380 ps at SS. The trunk from the
-southwest pin to the root buffer takes about 130 ps of it, through two
-buffers that placement put on the long input wire, and the H-tree adds
-eight levels of about 25 ps. The SRAM leaves are the latest pins, because a
-leaf buffer sized for about 30 flop pins drives the macro's 25 fF pin over
-a stub of up to 100 um.
+of the flops lies between 360 and 380 ps at SS. In the worst hold path at
+FF (section 4) the trunk from the southwest pin to the root buffer takes
+113 of the launch flop's 245 ps, through two buffers that placement put on
+the long input wire and a delay buffer of the tree builder, and six levels
+of the H-tree add 15 to 22 ps each. The SRAM leaves are the latest pins,
+because a leaf buffer sized for about 30 flop pins drives the macro's
+25 fF pin over a stub of up to 100 um.
 
 4. Global routing
 =================
@@ -140,7 +141,41 @@ on M4), although the flow allows clock wires from M4 up. The next clock
 tree run must hold the leaf nets to M4 and above, or give them a wide rule,
 and give each SRAM clock pin its own buffer.
 
-5. Trial r05: stock leaf clusters
+5. Detailed routing
+===================
+
+Detailed routing started from the global-route database with 8 threads and
+the flow's limit of 64 iterations. The following table gives its progress,
+from the router's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations after it
+     - Elapsed (min)
+   * - 0
+     - 39,123
+     - 55
+   * - 1
+     - 6,270
+     - 67
+   * - 2
+     - not ended when this record was written
+     -
+
+After iteration 1 most violations were end-of-line keep-outs on M2 (2,175)
+and metal spacing on M3 (1,000), in the dense tracker channel and the
+region south of the macros. The router held 35 to 38 GB of memory. The
+router had 1,015,077 um of wire and 1,174,469 vias, and no wire above M7.
+
+The run had not ended within the session, so the fill, the final
+database, the GDS, the views and the whole sign-off run on them were not
+run. The next run must start detailed routing at the beginning of a
+session, with the machine's 15 cores to itself, after the clock fix of section 4.
+
+
+6. Trial r05: stock leaf clusters
 =================================
 
 To see whether the leaf clusters of 30 flops within 80 um caused the slow
@@ -152,7 +187,7 @@ insertion and 179 ps of skew, and hold at global route before repair was
 are therefore not the cause. The run was stopped during hold repair at
 global route, to leave the machine's memory to r04's detailed routing.
 
-6. The project's own checks on the global-routed database
+7. The project's own checks on the global-routed database
 =========================================================
 
 The routed database is not written until detailed routing ends, so the
@@ -160,8 +195,8 @@ project's checks were run on ``5_1_grt.odb``, whose netlist differs from
 the final one only by fill cells, with
 ``make -k check-vt check-vt-fails check-bumps check-bumps-fails check-chains
 check-chains-fails scan-shift-fails reset-xsim-fails
-FINAL_DB=build/r04/5_1_grt.odb``, and ``make scan-shift`` and ``make
-reset-xsim`` on the same database. Every check passed and every bad input
+FINAL_DB=build/r04/5_1_grt.odb``, and ``scripts/scan_shift.sh`` and
+``scripts/reset_xsim.sh`` on the same database. Every check passed and every bad input
 failed on its own rule (exit 0). The following table gives the figures.
 
 .. list-table::

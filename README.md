@@ -9,48 +9,61 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-![Placed layout of run r03](doc/layout_placed.png)
+![Placed layout of run r04](doc/layout_placed.png)
 
-Placement of run r03 (commit ff98d69), drawn by `scripts/layout_png.py`:
+Placement of run r04 after global routing (placement from commit 26ec73a,
+clock tree and routing from commit de5d0c5), drawn by `scripts/layout_png.py`:
 macros in dark grey, tracker cells red, RIT blue, hazard window and timing
 checker green, sequencer yellow, copy path purple, other logic teal.
 
 ## Status
 
-The block is not signed off. The RTL, testbench, protocol models and
-reference model are complete, every bench run passes on the RTL, and the
-trial netlist is placed on the designed floorplan with positive slack at
-SS. Clock tree, routing, GDS, IR drop and the full sign-off run are not
-built yet. The placement figures come from commit ff98d69 (run r03); the
-bench, coverage and mutant results from commit 582d170 (`make ci`). The runs
-are listed in runs/README.rst.
+The block is not signed off, and no routed GDS exists yet. The RTL is
+frozen at commit 26ec73a: from here on an RTL change needs a reason from a
+report, a review or a failing test. The RTL, testbench, protocol models
+and reference model are complete and every bench run passes on the RTL and
+on the clock tree netlist. Run r04 took the design through the clock tree
+and global routing (no overflow), and the project's own checks and the
+sign-off command's netlist checks passed on its global-routed database.
+Detailed routing of r04 had reduced its violations from 39,123 to 6,270 in
+two iterations of about 67 minutes each when this status was written, and
+had not ended. The fill, final database, GDS, hand-off views and the whole
+`signoff run` on them have therefore not been run. The clock tree misses
+its insertion and skew limits, and hold at FF misses after global routing,
+both because leaf clock nets are routed on M2 and M3
+(runs/r04_first_full_pass.rst).
+
+Figures come from run r04 unless the table says otherwise; the bench,
+coverage and mutant results from commit 582d170 (`make ci`), the RTL being
+unchanged since. The runs are listed in runs/README.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS +68 ps in func and mbist after placement, ideal clocks | run r03, `scripts/report_timing.tcl` |
-| Register clock | 200 MHz | met after placement, WNS over 2,400 ps | runs r02 and r03 |
-| Scan shift | 100 MHz | WNS +142 ps after placement | run r03 |
-| Hold at FF, 8 ps uncertainty | met | not measured (no clock tree yet) | |
-| Clock insertion and skew | 350 ps, 80 ps | not built | |
-| SLVT share of cells | at most 32% | 13.7% at synthesis | run r02 synthesis report |
-| Outline and starting utilization | 1.2:1, 54% | 1.2004:1, 54.02%; 56% after placement | run r03 floorplan |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow, held by `scripts/check_floorplan.tcl` | CI |
-| Static IR drop at 1.25 times power-virus power | 3% per rail | not run | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS +17 ps (func), +14 ps (mbist) after the tree; -9 ps at one SRAM write-data pin (func) and +2 ps (mbist) with global-route wires | r04, `scripts/report_timing.tcl` |
+| Register clock | 200 MHz | WNS +2,210 ps with global-route wires | r04 |
+| Scan shift | 100 MHz | WNS +103 ps after the tree | r04 |
+| Hold at FF, 8 ps uncertainty | met | +9.8 ps after the tree; -122 ps (TNS -744 ps) after global routing | r04 |
+| Clock insertion and skew | 350 ps, 80 ps | `clk` 461 ps and 174 ps at SS after the tree, 641 ps and 328 ps with global-route wires; `clk_reg` 191 ps and 28 ps | r04, `make clock-tree` |
+| SLVT share of cells | at most 32% | 6.21% | r04 global route, `make check-vt` |
+| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 53.99% | r04 floorplan |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow; no signal wire above M7 in detailed routing | `scripts/check_floorplan.tcl`, r04 router log |
+| Static IR drop at 1.25 times power-virus power | 3% per rail | not run (needs the routed database) | |
 | Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 422 | bench `+test=workload` |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 3,367 (median 3,621) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500` |
-| Cell count | about 50,000 | 85,391 at synthesis | run r03 |
-| Testbench runs on the RTL | all pass | 12 of 12; coverage and mutants pass | `make ci` |
+| Cell count | about 50,000 | 85,391 at synthesis | r04 |
+| Testbench runs | all pass | 12 of 12 on the RTL; coverage and mutants pass; 12 of 12 on the clock tree netlist | `make ci`, `signoff` gatesim on r04 |
 
-Open items are listed with their figures in `signoff/pending`. The main ones
-are the workload rate (the power-virus workload conflicts with the engine's
-own copy commands in DRAM timing, see runs and doc/spec.rst), the cell count
-(the tracker, the hazard window with its timing checker and the MBIST
-controller are each larger than planned), the RIT's capacity against 4,096
-swaps per epoch, and two ranks sharing a subchannel, which needs an arbiter
-outside this block (doc/interface.rst). Mutants run in CI and catch 27 of
-30 over all modules and 17 of 20 in control logic; the weaknesses behind
-the survivors are listed in `signoff/pending`.
+Open items are listed with their figures in `signoff/pending`. Besides the
+back end, the main ones are the workload rate (the power-virus workload
+conflicts with the engine's own copy commands in DRAM timing, see runs and
+doc/spec.rst), the cell count (the tracker, the hazard window with its
+timing checker and the MBIST controller are each larger than planned), the
+RIT's capacity against 4,096 swaps per epoch, and two ranks sharing a
+subchannel, which needs an arbiter outside this block (doc/interface.rst).
+Mutants run in CI and catch 27 of 30 over all modules and 17 of 20 in
+control logic; the weaknesses behind the survivors are listed in
+`signoff/pending`.
 
 ## Use
 
