@@ -33,9 +33,10 @@ its insertion and skew limits, and hold at FF misses after global routing,
 both because leaf clock nets are routed on M2 and M3
 (runs/r04_first_full_pass.rst).
 
-Figures come from run r04 unless the table says otherwise; the bench,
-coverage and mutant results from commit 582d170 (`make ci`), the RTL being
-unchanged since. The runs are listed in runs/README.rst.
+Figures come from run r04 unless the table says otherwise. The bench,
+coverage and mutant figures come from `signoff run --only
+bench,coverage,mutants` on this session's commits, whose RTL is that of
+commit 26ec73a. The runs are listed in runs/README.rst.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,11 +49,11 @@ unchanged since. The runs are listed in runs/README.rst.
 | Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 53.99% | r04 floorplan |
 | Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow; no signal wire above M7 in detailed routing | `scripts/check_floorplan.tcl`, r04 router log |
 | Static IR drop at 1.25 times power-virus power | 3% per rail | not run (needs the routed database) | |
-| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 422 | bench `+test=workload` |
+| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 410 | `signoff` bench, `+test=workload` |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 3,367 (median 3,621) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500` |
 | Cell count | about 50,000 | 85,391 at synthesis | r04 |
-| Testbench runs | all pass | 12 of 12 on the RTL; coverage and mutants pass; 12 of 12 on the clock tree netlist | `make ci`, `signoff` gatesim on r04 |
+| Testbench runs | all pass | 12 of 12 on the RTL and on the clock tree netlist; 95.2% of lines and 94.4% of branches; mutants 27 of 30 and 17 of 20 | `signoff` bench, coverage, mutants on commit 26ec73a's RTL, gatesim on r04 |
 
 Open items are listed with their figures in `signoff/pending`. Besides the
 back end, the main ones are the workload rate (the power-virus workload
