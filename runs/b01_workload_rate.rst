@@ -60,6 +60,7 @@ keep while a copy runs. A workload changed to keep off the copy's bank
 group and to write while the copy writes gave 392 in the probe, no better,
 so reaching 1,000 needs a power virus designed around the copy's phases, and
 it is not shown that any workload with swaps back to back can reach it.
-With the RTL of commit 26ec73a, which adds the slot-1 yield, the sign-off
-bench reads 410, and the goal stands in ``signoff/pending`` with that
-figure.
+The sign-off bench reads 410 on the RTL of commit 26ec73a, and the goal
+stands in ``signoff/pending`` with that figure. The only RTL change since
+the count of 422 is the RIT way-write fix of commit ff98d69; the
+difference between the two figures was not traced.
