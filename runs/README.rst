@@ -6,8 +6,10 @@ Implementation runs
 =======
 
 Each row is one run of the flow from a clean synthesis. Slack is at the SS
-corner, from the project's own OpenSTA report on the run's database with
-placement parasitics and ideal clocks (``scripts/report_timing.tcl``). Hold, routing overflow and DRC are
+corner, from the project's own OpenSTA report on the run's database
+(``scripts/report_timing.tcl``), with placement parasitics and ideal clocks
+up to r03, and with the built tree and placement or global-route
+parasitics from r04. Hold, routing overflow and DRC are
 given once the run reaches the stage that judges them.
 
 .. list-table::
@@ -52,13 +54,13 @@ given once the run reaches the stage that judges them.
 
    * - r04
      - 26ec73a (placement), de5d0c5 (clock tree onwards)
-     - GDS
-     - see runs/r04_first_full_pass.rst
-     - see the record
-     - see the record
-     - 0 (global route)
-     - see the record
-     - see the record
+     - detailed routing, not ended in the session
+     - +17 / +14 after the tree; -9 / +2 at global route
+     - 0 after the tree; -9 / 0 at global route
+     - FF -122, TNS -744 at global route
+     - 0
+     - 6,270 after the router's second iteration
+     - 36,817 at synthesis; cells not read after routing
    * - r05
      - de5d0c5 with the stock leaf clusters, on r04's placement
      - global route, repair stopped
