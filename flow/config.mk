@@ -65,8 +65,11 @@ export FLOORPLAN_RATIO      = 1.2
 export FLOORPLAN_UTIL       = 54
 export CORE_MARGIN          = 1.08
 
-# The outline is derived from the synthesized area until RTL freeze, when
-# CORE_WIDTH and CORE_HEIGHT (um) fix it.
+# The outline was derived from the synthesized area until RTL freeze. It
+# is now fixed at what run r04 derived (11,362 um2 of cells and 25,855 um2
+# of macros at 54%), a die of 289.980 x 241.650 um.
+export CORE_WIDTH           = 287.820
+export CORE_HEIGHT          = 239.490
 
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/tcl/core_size.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/tcl/scan_replace.tcl
