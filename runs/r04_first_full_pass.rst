@@ -187,7 +187,43 @@ insertion and 179 ps of skew, and hold at global route before repair was
 are therefore not the cause. The run was stopped during hold repair at
 global route, to leave the machine's memory to r04's detailed routing.
 
-7. The project's own checks on the global-routed database
+7. Trial r06: a clock buffer for each SRAM
+==========================================
+
+Because the SRAM pins were the latest in r04's tree, the tree stage was
+changed (``flow/tcl/post_cts.tcl`` after commit de5d0c5): each SRAM now
+gets a buffer of its own at its clock pin, a twin of the nearest leaf
+buffer fed from that leaf's input net. Trial r06 built the tree with it on
+r04's placement. The following table compares the two with placement
+parasitics; r06 was not routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r04
+     - r06
+   * - ``clk`` insertion at SS, rising edge (ps)
+     - 461
+     - 437
+   * - ``clk`` skew at SS, rising edge (ps)
+     - 174
+     - 149
+   * - ``clk`` insertion and skew at FF (ps)
+     - 372, 152
+     - 363, 143
+   * - Hold buffers after the tree
+     - 5,297
+     - 4,410
+
+The RIT SRAMs are still the latest pins (``u_rit_ram1`` at 437 ps), since
+their buffers hang on level-5 nets up to 106 um away, and the earliest
+pins are the MBIST read words behind their clock gates (287 ps). Both
+limits are still missed, so the change is carried into the next run
+together with the leaf-net layers.
+
+
+8. The project's own checks on the global-routed database
 =========================================================
 
 The routed database is not written until detailed routing ends, so the

@@ -33,52 +33,54 @@ proc ::pin_centre {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Leaf nets of clk: nets driven by a tree buffer whose loads are flop clock
-# pins, with the place of each load
+# Leaf buffers of clk: tree buffers that drive flop clock pins and reach
+# clk without passing a clock gate
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match BUF* [[$inst getMaster] getName]]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set sinks {}
+    set flops 0
     foreach iterm [$net getITerms] {
-        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            lappend sinks [pin_centre $iterm]
-        }
+        if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { incr flops }
     }
-    if {![llength $sinks] || ![ungated_clk_leaf $net]} continue
-    lappend leaves $net $sinks
+    if {$flops && [ungated_clk_leaf $net]} { lappend leaves $inst }
 }
 if {![llength $leaves]} {
-    utl::error FLW 941 "post_cts: no ungated leaf net of clk found"
+    utl::error FLW 941 "post_cts: no ungated leaf buffer of clk found"
 }
 
-# Each macro joins the leaf net with a flop clock pin nearest to its own,
-# one macro to a net, so that its stub is short and no leaf drives two
-set used {}
+# Each SRAM gets a buffer of its own at its clock pin, a twin of the
+# nearest leaf buffer fed from that leaf's input net. Its pin then sees the
+# leaf level's arrival over a short stub, where a shared leaf would drive
+# the 25 fF pin over up to 100 um and come late.
+set dbu [$block getDbUnitsPerMicron]
+set index 0
 foreach name $::macro_clock_pins {
     set pin [[$block findInst $name] findITerm clk]
     lassign [pin_centre $pin] pin_x pin_y
     set best "NULL"
     set best_distance ""
-    foreach {net sinks} $leaves {
-        if {[dict exists $used [$net getName]]} continue
-        foreach sink $sinks {
-            lassign $sink x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
         }
     }
-    if {$best eq "NULL"} {
-        utl::error FLW 943 "post_cts: no free leaf net of clk for $name"
-    }
-    $pin connect $best
-    dict set used [$best getName] $name
-    utl::info FLW 942 "post_cts: $name clk on [$best getName], [format %.1f \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um from its nearest flop"
+    set parent [[$best findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] "clkbuf_macro_$index"]
+    set net [odb::dbNet_create $block "clknet_macro_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 942 "post_cts: $name clk from [$buffer getName] on [$parent getName],\
+        twin of [$best getName] [format %.1f [expr {$best_distance / double($dbu)}]] um away"
+    incr index
 }
 
 # ------------------------------------------------------------------------------
