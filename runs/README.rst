@@ -71,6 +71,16 @@ given once the run reaches the stage that judges them.
      - not run
      - not read
 
+   * - r06
+     - tree stage after de5d0c5 (a buffer for each SRAM), on r04's placement
+     - clock tree (trial)
+     - not read
+     - not read
+     - 4,410 hold buffers; not judged
+     - not run
+     - not run
+     - not read
+
 2. Records
 ==========
 
@@ -78,7 +88,7 @@ given once the run reaches the stage that judges them.
 - ``r02_trial_placement.rst``: the trial netlist placed on the designed
   floorplan.
 - ``r03_placement.rst``: the same with the constraint and RIT fixes of r02.
-- ``r04_first_full_pass.rst``: the first clock tree, routing, GDS and
-  sign-off run, and the r05 trial of the stock leaf clusters.
+- ``r04_first_full_pass.rst``: the first clock tree and routing, the r05
+  trial of the stock leaf clusters and the r06 trial of SRAM clock buffers.
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.

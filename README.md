@@ -31,7 +31,10 @@ had not ended. The fill, final database, GDS, hand-off views and the whole
 `signoff run` on them have therefore not been run. The clock tree misses
 its insertion and skew limits, and hold at FF misses after global routing,
 both because leaf clock nets are routed on M2 and M3
-(runs/r04_first_full_pass.rst).
+(runs/r04_first_full_pass.rst). Since r04 the tree stage gives each SRAM
+clock pin its own buffer, which trial r06 showed to cut the insertion at
+SS from 461 to 437 ps and the skew from 174 to 149 ps; it has not been
+routed yet.
 
 Figures come from run r04 unless the table says otherwise. The bench,
 coverage and mutant figures come from `signoff run --only
