@@ -54,12 +54,12 @@ given once the run reaches the stage that judges them.
 
    * - r04
      - 26ec73a (placement), de5d0c5 (clock tree onwards)
-     - detailed routing, not ended in the session
+     - detailed routing, stopped (not converging)
      - +17 / +14 after the tree; -9 / +2 at global route
      - 0 after the tree; -9 / 0 at global route
      - FF -122, TNS -744 at global route
      - 0
-     - 6,270 after the router's second iteration
+     - 5,174 router violations after three passes
      - 36,817 at synthesis; cells not read after routing
    * - r05
      - de5d0c5 with the stock leaf clusters, on r04's placement

@@ -161,18 +161,30 @@ from the router's log.
      - 6,270
      - 67
    * - 2
-     - not ended when this record was written
-     -
+     - 5,174
+     - 39
 
-After iteration 1 most violations were end-of-line keep-outs on M2 (2,175)
-and metal spacing on M3 (1,000), in the dense tracker channel and the
-region south of the macros. The router held 35 to 38 GB of memory. The
-router had 1,015,077 um of wire and 1,174,469 vias, and no wire above M7.
+Iteration 2 removed only 17% of the violations, so the router was stopped
+early in iteration 3, after 2 h 55 min. Most violations were end-of-line
+keep-outs on M2 (1,683 after iteration 2) and metal spacing on M3 (818),
+in the dense tracker channel and the region south of the macros. The
+router held 35 to 39 GB of memory, and had 1,014,586 um of wire and no wire
+above M7.
 
-The run had not ended within the session, so the fill, the final
-database, the GDS, the views and the whole sign-off run on them were not
-run. The next run must start detailed routing at the beginning of a
-session, with the machine's 15 cores to itself, after the clock fix of section 4.
+::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    Metal Spacing       25     92      0    818      0     72      0      8
+    Short                0    258      9    207      0     67      0      0
+    eolKeepOut           0   1683      0    346      0    304      0     21
+    [INFO DRT-0199]   Number of violations = 5174.
+
+The fill, the final database, the GDS, the views and the whole sign-off
+run were therefore not run. The next run needs fewer violations on M2 and
+M3 before detailed routing (global-route adjustments on M2 and M3 that
+move wire to the little-used M5 to M7, and room in the tracker channel),
+the clock fix of section 4, and the router at the start of a session with
+the machine's 15 cores to itself.
 
 
 6. Trial r05: stock leaf clusters

@@ -25,10 +25,11 @@ and reference model are complete and every bench run passes on the RTL and
 on the clock tree netlist. Run r04 took the design through the clock tree
 and global routing (no overflow), and the project's own checks and the
 sign-off command's netlist checks passed on its global-routed database.
-Detailed routing of r04 had reduced its violations from 39,123 to 6,270 in
-two iterations of about 67 minutes each when this status was written, and
-had not ended. The fill, final database, GDS, hand-off views and the whole
-`signoff run` on them have therefore not been run. The clock tree misses
+Detailed routing of r04 was stopped after 2 h 55 min because it was not
+converging: 39,123 violations after its first pass, 6,270 and 5,174 after
+the next two, mostly spacing and end-of-line rules on M2 and M3. The fill,
+final database, GDS, hand-off views and the whole `signoff run` on them
+have therefore not been run. The clock tree misses
 its insertion and skew limits, and hold at FF misses after global routing,
 both because leaf clock nets are routed on M2 and M3
 (runs/r04_first_full_pass.rst). Since r04 the tree stage gives each SRAM
