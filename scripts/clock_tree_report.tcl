@@ -18,15 +18,7 @@ if {$corner ni {SS TT FF}} {
 # Design at one corner
 # ------------------------------------------------------------------------------
 
-# One corner a session, so that no latency of another corner is mixed in
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT SLVT} {
-    foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*] {
-        read_liberty $file
-    }
-}
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] read_corner.tcl]
 
 read_db $::env(CHECK_DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

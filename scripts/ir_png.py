@@ -6,11 +6,13 @@
 # under ir/. NET_VOLTS is the net's ideal voltage (0 for VSS).
 
 import csv
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png
 
 SCALE = 3.0
 BACKGROUND = (255, 255, 255)
@@ -20,21 +22,6 @@ MARK_COLOUR = (0, 0, 0)
 
 # Drop as a share of the worst, from blue through green and yellow to red
 RAMP = [(40, 60, 200), (40, 160, 220), (60, 180, 90), (230, 200, 40), (230, 120, 30), (200, 30, 30)]
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", header))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 database_path, voltage_path, net_volts, picture_path = sys.argv[-4:]

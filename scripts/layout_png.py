@@ -3,11 +3,13 @@
 # ------------------------------------------------------------------------------
 # Run: openroad -python -exit scripts/layout_png.py DATABASE PICTURE
 
-import struct
+import os
 import sys
-import zlib
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png
 
 SCALE = 3.0
 
@@ -30,19 +32,6 @@ def unit_colour(name):
         if name.startswith(prefix):
             return colour
     return OTHER_COLOUR
-
-
-def write_png(path, width, height, pixels):
-    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3]) for y in range(height))
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-    header = struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)
-    with open(path, "wb") as out:
-        out.write(b"\x89PNG\r\n\x1a\n")
-        out.write(chunk(b"IHDR", header))
-        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
-        out.write(chunk(b"IEND", b""))
 
 
 database_path, picture_path = sys.argv[-2], sys.argv[-1]

@@ -6,14 +6,7 @@
 # TREE=1 propagates the built clock tree; routed databases are extracted.
 
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT SLVT} {
-    foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_*.lib*] {
-        read_liberty $file
-    }
-}
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+source [file join [file dirname [info script]] read_corner.tcl]
 
 read_db $::env(DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl

@@ -14,16 +14,9 @@ file mkdir $views
 # Design at one corner
 # ------------------------------------------------------------------------------
 
-# One corner a session: with several loaded, the fast view takes the slow
-# clock-to-output and hides hold misses at the top
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach flavour {LVT SLVT} {
-    foreach file [glob $lib_dir/asap7sc7p5t_*_${flavour}_${corner}_nldm_*.lib*] {
-        read_liberty $file
-    }
-}
-read_liberty $lib_dir/fakeram7_256x256.lib
-read_liberty $lib_dir/fakeram_256x64.lib
+# With several corners loaded, the fast view would take the slow
+# clock-to-output and hide hold misses at the top
+source [file join [file dirname [info script]] read_corner.tcl]
 read_db $::env(CHECK_DB)
 
 define_process_corner -ext_model_index 0 X
