@@ -20,18 +20,23 @@ checker green, sequencer yellow, copy path purple, other logic teal.
 
 The block is not signed off, and no routed GDS exists yet. The RTL is
 frozen at commit 26ec73a: from here on an RTL change needs a reason from a
-report, a review or a failing test. The RTL, testbench, protocol models
-and reference model are complete and every bench run passes on the RTL and
-on the clock tree netlist. Run r04 took the design through the clock tree
-and global routing (no overflow), and the project's own checks and the
-sign-off command's netlist checks passed on its global-routed database.
-Detailed routing of r04 was stopped after 2 h 55 min because it was not
-converging: 39,123 violations after its first pass, 6,270 and 5,174 after
-the next two, mostly spacing and end-of-line rules on M2 and M3. The fill,
-final database, GDS, hand-off views and the whole `signoff run` on them
-have therefore not been run. The clock tree misses
-its insertion and skew limits, and hold at FF misses after global routing,
-both because leaf clock nets are routed on M2 and M3
+report, a review or a failing test.
+
+Closed: the RTL, testbench, protocol models and reference model; every
+bench run on the RTL and on the clock tree netlist; coverage and mutants
+above their bars; and, on run r04's global-routed database, `signoff`'s
+size, structure, crossings and equivalence checks and the project's scan
+chain, scan shift, four-state reset, SLVT and bump checks, each of which
+also rejects its bad inputs.
+
+Open: run r04 took the design through the clock tree and global routing
+(no overflow), but its detailed routing was stopped after 2 h 55 min
+because it was not converging (39,123 violations after the first pass,
+6,270 and 5,174 after the next two, mostly spacing and end-of-line rules on
+M2 and M3). The fill, final database, GDS, hand-off views, IR drop and the
+whole `signoff run` have therefore not been run. The clock tree misses its
+insertion and skew limits, and hold at FF misses after global routing,
+both traced to leaf clock nets routed mostly on M2 and M3
 (runs/r04_first_full_pass.rst). Since r04 the tree stage gives each SRAM
 clock pin its own buffer, which trial r06 showed to cut the insertion at
 SS from 461 to 437 ps and the skew from 174 to 149 ps; it has not been
