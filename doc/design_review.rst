@@ -91,7 +91,8 @@ test or run that covers it.
      - The sign-off reads run-time macro views without the placeholder power
        groups (``make macro-lib``), so each macro draws only the
        specification's power. The M8 and M9 straps are not widened yet.
-     - Sign-off ``power`` and ``ir`` of run r04 (runs/r04_first_full_pass.rst)
+     - Sign-off ``power`` and ``ir``, not run yet, because run r04 stopped in
+       detailed routing (runs/r04_first_full_pass.rst)
    * - Gated clock branches
      - Balancing many gated branches breaks the 350 ps insertion limit, and
        leaving them unbalanced breaks the 80 ps skew.
@@ -104,8 +105,8 @@ test or run that covers it.
      - Every bump column holds both nets, so one M9 strap cannot feed both.
      - minor
      - A VDD and a VSS M9 strap run side by side under each bump column.
-     - ``make check-bumps`` on the floorplan of run r04, and sign-off ``ir``
-       fed from those points
+     - ``make check-bumps`` on the floorplan of run r04. Sign-off ``ir`` fed
+       from those points is not run yet
    * - Two ranks on one subchannel
      - Two engines on one shared bus each find their own command legal, so
        an engine RD and the other rank's forwarded RD overlap on the data
@@ -164,8 +165,9 @@ test or run that covers it.
        most the whole swap, 64 cycles and the bank's drain
 
 The bench runs named above pass on the design, and both protocol models
-pass with ``make model``. Run r04 took the design to a routed GDS, and the
-rows on the clock tree, the power grid and IR drop name its checks. A claim that lets one ACT to the
+pass with ``make model``. Run r04 reached detailed routing, which was
+stopped before it converged, so the rows on IR drop are not covered yet and
+the clock tree row stays open. A claim that lets one ACT to the
 aggressor pass in the claim cycle still issues that ACT before segment 1,
 so the sweep at the claim sees only the order and the data at the ports,
 not the exact claim cycle.
