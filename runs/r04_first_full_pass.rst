@@ -135,11 +135,14 @@ span 49 by 12 um, while the launching flop's leaf is 95 ps earlier.
                589.0  195.6  537.3 ^ u_tracker.data_forward_word[62]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
                              -121.6   slack (VIOLATED)
 
-Cause and next step: the leaf nets' global routes lie mostly on M2 and M3
-(``clknet_leaf_120_clk_regs`` has 130 of its 232 route guides on M2 and 7
-on M4), although the flow allows clock wires from M4 up. The next clock
-tree run must hold the leaf nets to M4 and above, or give them a wide rule,
-and give each SRAM clock pin its own buffer.
+Cause and next step: the leaf buffer of ``clknet_leaf_120_clk_regs`` sits
+among its 31 flops at (157, 126) um, but the net's global route leaves the
+tracker channel and detours south to about y = 70 um on M4 to M6 before it
+returns (route guides at y = 67 to 76 um), and its last few micrometres run on M2
+and M3 near the pins. The detour comes from congestion in the tracker
+channel, where the clock nets get no priority over the data nets. The next
+clock tree run must route the clock nets first or give them a rule of
+their own, and relieve the channel.
 
 5. Detailed routing
 ===================
@@ -232,7 +235,7 @@ The RIT SRAMs are still the latest pins (``u_rit_ram1`` at 437 ps), since
 their buffers hang on level-5 nets up to 106 um away, and the earliest
 pins are the MBIST read words behind their clock gates (287 ps). Both
 limits are still missed, so the change is carried into the next run
-together with the leaf-net layers.
+together with the clock routing fix of section 4.
 
 
 8. The project's own checks on the global-routed database

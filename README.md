@@ -36,7 +36,7 @@ because it was not converging (39,123 violations after the first pass,
 M2 and M3). The fill, final database, GDS, hand-off views, IR drop and the
 whole `signoff run` have therefore not been run. The clock tree misses its
 insertion and skew limits, and hold at FF misses after global routing,
-both traced to leaf clock nets routed mostly on M2 and M3
+both traced to leaf clock nets that global routing detours around the congested tracker channel
 (runs/r04_first_full_pass.rst). Since r04 the tree stage gives each SRAM
 clock pin its own buffer, which trial r06 showed to cut the insertion at
 SS from 461 to 437 ps and the skew from 174 to 149 ps; it has not been
