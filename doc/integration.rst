@@ -140,7 +140,7 @@ the final database into build/views. Each Liberty view and each mode's
 constraints are written in a session of their own, so that no corner's
 delays mix into another's. The clock ports are driven ideally for the
 Liberty views, because a driving cell on the clock port would be counted
-into every arc. No view has been built from a signed-off database yet.
+into every arc. No final database exists yet, so ``make views`` has not been run.
 
 ==============  ===============================================  ==========================
 View            Content                                          File
