@@ -282,4 +282,6 @@ The sign-off command's size, structure, design, crossings and equivalence
 checks passed on the same database (``signoff run -D stage=5_1_grt --only
 function,logic``, stopped after those five, to leave memory to detailed
 routing), and its gate-level simulation of all twelve bench runs passed on
-``4_cts.odb`` (24 of 24 items).
+``4_cts.odb`` (24 of 24 items). ``signoff run --only bench,coverage,mutants``
+passed on the same RTL: 16 of 16 bench items, 95.2% of lines and 94.4% of
+branches, and 27 of 30 mutants (17 of 20 in control logic) caught.
