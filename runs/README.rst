@@ -73,11 +73,11 @@ given once the run reaches the stage that judges them.
 
    * - r06
      - tree stage after de5d0c5 (a buffer for each SRAM), on r04's placement
-     - clock tree (trial)
+     - global route (trial)
+     - +1 after repair at global route (flow's report)
      - not read
-     - not read
-     - 4,410 hold buffers; not judged
-     - not run
+     - 4,410 hold buffers after the tree; -225 over 591 endpoints at global route before repair
+     - 0
      - not run
      - not read
 

@@ -237,6 +237,12 @@ pins are the MBIST read words behind their clock gates (287 ps). Both
 limits are still missed, so the change is carried into the next run
 together with the clock routing fix of section 4.
 
+Global routing of r06 (12 threads) had no overflow either. Repair there
+met setup (worst -155 ps before, +1 ps after) and found 591 hold endpoints
+(r04: 998), the worst -225 ps at the same tracker forward words, behind
+the same detoured leaf net. That confirms that the hold misses come from
+the clock routing in the tracker channel and not from the SRAM pins.
+
 
 8. The project's own checks on the global-routed database
 =========================================================
