@@ -76,7 +76,7 @@ given once the run reaches the stage that judges them.
      - global route (trial)
      - +1 after repair at global route (flow's report)
      - not read
-     - 4,410 hold buffers after the tree; -225 over 591 endpoints at global route before repair
+     - FF -155, TNS -2,691 at global route (-225 over 591 endpoints before repair)
      - 0
      - not run
      - not read

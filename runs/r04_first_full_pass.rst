@@ -240,8 +240,11 @@ together with the clock routing fix of section 4.
 Global routing of r06 (12 threads) had no overflow either. Repair there
 met setup (worst -155 ps before, +1 ps after) and found 591 hold endpoints
 (r04: 998), the worst -225 ps at the same tracker forward words, behind
-the same detoured leaf net. That confirms that the hold misses come from
-the clock routing in the tracker channel and not from the SRAM pins.
+the same detoured leaf net. After repair, hold at FF read -155 ps with a
+TNS of -2,691 ps (``5_1_grt.odb``, the project's report), against r04's
+-122 ps and -744 ps, so the SRAM buffers do not help hold once routed. The
+hold misses come from the clock routing in the tracker channel, not from
+the SRAM pins.
 
 
 8. The project's own checks on the global-routed database

@@ -39,8 +39,9 @@ insertion and skew limits, and hold at FF misses after global routing,
 both traced to leaf clock nets that global routing detours around the congested tracker channel
 (runs/r04_first_full_pass.rst). Since r04 the tree stage gives each SRAM
 clock pin its own buffer, which trial r06 showed to cut the insertion at
-SS from 461 to 437 ps and the skew from 174 to 149 ps; it has not been
-routed yet.
+SS from 461 to 437 ps and the skew from 174 to 149 ps, but not hold at
+global routing (-155 ps at FF against -122 ps); it has not been detail
+routed.
 
 Figures come from run r04 unless the table says otherwise. The bench,
 coverage and mutant figures come from `signoff run --only
