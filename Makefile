@@ -42,17 +42,24 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/tcl/core_size.tcl flow/tcl/scan_replace.
 GPL_INPUTS      = $(STAMPS)/floorplan flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
 PLACE_INPUTS    = $(STAMPS)/gpl
 CTS_INPUTS      = $(STAMPS)/place flow/tcl/cts_pre.tcl flow/tcl/post_cts.tcl
-GRT_INPUTS      = $(STAMPS)/cts
+GRT_INPUTS      = $(STAMPS)/cts flow/tcl/grt_pre.tcl
 ROUTE_INPUTS    = $(STAMPS)/grt
 FINAL_INPUTS    = $(STAMPS)/route flow/tcl/final_pre.tcl
 
 # Settings from the command line that change a result
 STAGE_SETTINGS  = RTL=$(RTL) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
+# Detailed routing passes. At this size a pass takes 40 to 70 minutes on 8
+# threads with 35 to 39 GB of memory, so a run that must end within a
+# working day names fewer passes (ROUTE_PASSES=3), and the violations left
+# go to the sign-off drc report. Only the route stage hashes the number.
+ROUTE_PASSES   ?= 64
+route_SETTINGS  = ROUTE_PASSES=$(ROUTE_PASSES)
+
 # $(call stage,NAME,INPUTS,RESULT,COMMAND)
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$( { cat $(2); echo '$(STAGE_SETTINGS)'; } | sha256sum | cut -c1-64); \
+	@hash=$$( { cat $(2); echo '$(strip $(STAGE_SETTINGS) $($(1)_SETTINGS))'; } | sha256sum | cut -c1-64); \
 	if [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$hash" ] && [ -f $(3) ]; then \
 	    echo "$(1): inputs unchanged"; \
 	else \
@@ -87,7 +94,7 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(ORFS_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_RESULTS)/5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_RESULTS)/5_route.odb,$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(ORFS_RESULTS)/6_final.odb,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)

@@ -119,6 +119,9 @@ export MIN_ROUTING_LAYER    = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER    = M7
 
+# Layer capacities for global routing, M2 and M3 derated more than the rest
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/grt_pre.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
