@@ -49,12 +49,13 @@ FINAL_INPUTS    = $(STAMPS)/route flow/tcl/final_pre.tcl
 # Settings from the command line that change a result
 STAGE_SETTINGS  = RTL=$(RTL) CORE_WIDTH=$(CORE_WIDTH) CORE_HEIGHT=$(CORE_HEIGHT)
 
-# Detailed routing passes. At this size a pass takes 40 to 70 minutes on 8
-# threads with 35 to 39 GB of memory, so a run that must end within a
-# working day names fewer passes (ROUTE_PASSES=3), and the violations left
-# go to the sign-off drc report. Only the route stage hashes the number.
-ROUTE_PASSES   ?= 64
-route_SETTINGS  = ROUTE_PASSES=$(ROUTE_PASSES)
+# The detailed router's last pass (its -droute_end_iter): N runs passes 0
+# to N. At this size a pass takes 30 to 70 minutes on 8 threads with up to
+# 38 GB of memory, so a run that must end within a working day names an
+# early last pass (ROUTE_END_ITER=2), and the violations left go to the
+# sign-off drc report. Only the route stage hashes the number.
+ROUTE_END_ITER ?= 64
+route_SETTINGS  = ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # $(call stage,NAME,INPUTS,RESULT,COMMAND)
 define stage
@@ -94,7 +95,7 @@ grt: cts
 	$(call stage,grt,$(GRT_INPUTS),$(ORFS_RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_RESULTS)/5_route.odb,$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,$(ROUTE_INPUTS),$(ORFS_RESULTS)/5_route.odb,$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(ORFS_RESULTS)/6_final.odb,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
