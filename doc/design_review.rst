@@ -91,22 +91,26 @@ test or run that covers it.
      - The sign-off reads run-time macro views without the placeholder power
        groups (``make macro-lib``), so each macro draws only the
        specification's power. The M8 and M9 straps are not widened yet.
-     - Sign-off ``power`` and ``ir``, not run yet, because run r04 stopped in
-       detailed routing (runs/r04_first_full_pass.rst)
+     - Sign-off ``power`` passes on run r07 (48.6 mW); ``ir`` fails, VDD
+       2.634% and VSS 2.474% against 2.4% (runs/r07_first_routed_gds.rst);
+       still open
    * - Gated clock branches
      - Balancing many gated branches breaks the 350 ps insertion limit, and
        leaving them unbalanced breaks the 80 ps skew.
      - serious
      - 38 coarse gates made SLVT, SLVT clock buffers and the SRAM clock pins
-       moved onto register leaves. Free leaves are not delayed yet, and run
-       r04 misses both limits (``clk`` 461 ps and 174 ps at SS).
-     - ``make clock-tree`` on run r04; still open
+       moved onto register leaves, each SRAM with a buffer of its own. Free
+       leaves are not delayed yet. On run r07's routed database ``clk``
+       meets the insertion limit at every corner (278 ps at SS) and the
+       skew limit at TT and FF, but its skew at SS is 108.5 ps.
+     - ``make clock-tree`` on run r07 (runs/r07_first_routed_gds.rst); still
+       open
    * - Checkerboard bumps
      - Every bump column holds both nets, so one M9 strap cannot feed both.
      - minor
      - A VDD and a VSS M9 strap run side by side under each bump column.
-     - ``make check-bumps`` on the floorplan of run r04. Sign-off ``ir`` fed
-       from those points is not run yet
+     - ``make check-bumps`` on run r07's routed database, and sign-off ``ir``
+       fed from those 120 points a rail on run r07
    * - Two ranks on one subchannel
      - Two engines on one shared bus each find their own command legal, so
        an engine RD and the other rank's forwarded RD overlap on the data
@@ -165,9 +169,9 @@ test or run that covers it.
        most the whole swap, 64 cycles and the bank's drain
 
 The bench runs named above pass on the design, and both protocol models
-pass with ``make model``. Run r04 reached detailed routing, which was
-stopped before it converged, so the rows on IR drop are not covered yet and
-the clock tree row stays open. A claim that lets one ACT to the
+pass with ``make model``. Run r07 reached a GDS with its detailed routing
+stopped before it converged; on it the IR drop misses its limit and the
+clock tree meets insertion but misses skew at SS, so both rows stay open. A claim that lets one ACT to the
 aggressor pass in the claim cycle still issues that ACT before segment 1,
 so the sweep at the claim sees only the order and the data at the ports,
 not the exact claim cycle.

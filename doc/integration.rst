@@ -140,7 +140,10 @@ the final database into build/views. Each Liberty view and each mode's
 constraints are written in a session of their own, so that no corner's
 delays mix into another's. The clock ports are driven ideally for the
 Liberty views, because a driving cell on the clock port would be counted
-into every arc. No final database exists yet, so ``make views`` has not been run.
+into every arc. ``make views`` has run once, on run r07's final database
+(runs/r07_first_routed_gds.rst), whose routing is unfinished (102 shorts,
+2,412 router violations) and whose timing misses by up to 24 ps of setup
+and 10 ps of hold: those views serve trial integration only.
 
 ==============  ===============================================  ==========================
 View            Content                                          File

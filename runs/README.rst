@@ -80,6 +80,15 @@ given once the run reaches the stage that judges them.
      - 0
      - not run
      - not read
+   * - r07
+     - r06's tree, global routing and onwards of 573e68e (M2 and M3 derated more), on r04's placement
+     - GDS, router stopped after passes 0 to 2; whole sign-off run
+     - +3 / +3 at global route; sign-off -24 / -24 on the routed database
+     - 0 at global route; sign-off -80 (func)
+     - +8.7 at FF at global route; sign-off -10.0 at FF (13 endpoints)
+     - 0
+     - 2,412 router violations; 102 shorts in lvs
+     - 13,380 cells (sign-off ``cell_area_um2``) and 25,855 macros
 
 2. Records
 ==========
@@ -90,5 +99,9 @@ given once the run reaches the stage that judges them.
 - ``r03_placement.rst``: the same with the constraint and RIT fixes of r02.
 - ``r04_first_full_pass.rst``: the first clock tree and routing, the r05
   trial of the stock leaf clusters and the r06 trial of SRAM clock buffers.
+- ``r07_first_routed_gds.rst``: the global-route layer trial, the first
+  detailed routing to a GDS, the first whole sign-off run and the first IR
+  report (``r07_ir_vdd.png``).
+- ``signoff.csv``: the figures of r07's whole sign-off run (``--record``).
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.

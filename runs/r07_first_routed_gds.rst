@@ -261,3 +261,125 @@ With the routed, extracted wires the insertion delay meets 350 ps at
 every corner; the estimates of sections 3 and 4 (536 ps at SS) used the
 platform's per-layer wire values, far above the extraction's. The skew
 misses 80 ps at SS by 28.5 ps.
+
+7. The whole sign-off run
+=========================
+
+``make signoff-run SIGNOFF_ARGS=--record`` ran ``signoff run
+signoff/sparrow_rrs.toml`` whole (every group, ``func``, ``shift`` and
+``mbist`` at SS, TT and FF, with ``+test=workload``, the power virus, as
+the workload) on ``6_final.odb`` and ``6_final.gds`` in 63 minutes on 6
+cores. Its figures are in ``runs/signoff.csv``. The verdict was SIGNOFF
+FAIL: 21 groups passed, 7 failed, the workload goal is open and 4 were
+not applicable. Every failure now has a row in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Figure
+   * - lock, rebuilt, placement, size, structure, grid, design, equiv,
+       crossings, macros, bench, coverage, power, parasitics, corners, rtl,
+       exceptions, constrained, sdc, mutants, gatesim
+     - pass
+     - power 48.6 mW; bench 16 of 16; gatesim 24 of 24
+   * - routing
+     - fail, 4 of 25 items
+     - the router's 2,412 violations, by rule and layer
+   * - drc
+     - fail, 3 of 9 items
+     - M4 spacing (40) and bends (11), V4 (11), V5 (3) and V6 (2) spacing,
+       on 145 of the die's 725 windows; the V6 markers lie in the grid's
+       M6 to M7 via arrays
+   * - lvs
+     - fail, 6 of 7 items
+     - 102 shorts, among them shorts to VDD and to VSS
+   * - slack
+     - fail, 55 of 60 items
+     - setup -23.8 ps at SS in ``func`` and ``mbist`` (7 endpoints,
+       ``u_epoch.epoch_bit`` to ``u_rit.entry_partner[12]``); hold
+       -10.0 ps at FF in ``func`` and ``shift`` (13 endpoints, copy buffer
+       SRAM write data), -9.3 ps in ``mbist``
+   * - clocks
+     - fail, 21 of 24 items
+     - clock slew 188 ps at TT against 60 ps at
+       ``u_tracker.prepare_forward_word[67]``, 36 of 14,145 clock pins
+   * - electrical
+     - fail, 10 of 19 items
+     - data slew over 0.32 ns on 154 pins at SS (worst 0.387 ns), 52 to 54
+       at TT and FF
+   * - ir
+     - fail, 0 of 2 items
+     - VDD 2.634%, VSS 2.474% against 2.4% (section 8)
+   * - goals
+     - open
+     - 410 requests per 1,000 cycles against 1,000
+   * - frozen, antenna, levels, faults, record
+     - not applicable
+     - nothing frozen; the kit has no antenna rules; no hardened block; no
+       fault listed; figures recorded
+
+Sign-off's timing differs from the project's report of section 6 (hold
+-10 ps against -56 ps at FF), since sign-off extracts and times on its own.
+The hold and slew misses, and the setup miss of 24 ps, need a repair round
+on the routed database (an ECO stage), which the flow does not have yet.
+
+8. First IR report
+==================
+
+Sign-off's ``ir`` check analysed the static drop of the power-virus load
+(48.6 mW) from the 120 feed points of each rail under the bumps, before any
+ECO. VDD drops 18.4 mV (2.634%) and VSS 17.3 mV (2.474%), against 2.4% at
+the workload's own power (3% at 1.25 times). The worst VDD point is the
+clock tree cell ``clkload14`` at (197.0, 114.2) um and the worst VSS point
+the clock buffer ``clkbuf_5_17__f_clk_regs`` at (133.9, 134.5) um.
+
+.. image:: r07_ir_vdd.png
+
+The picture is the VDD drop over the layout
+(``openroad -python scripts/ir_png.py`` on ``6_final.odb`` and sign-off's
+``ir/VDD.voltage.csv``): blue is least drop and red the most, macros are
+dark grey, and the cross marks the worst point, on the east side of the
+tracker column, where the plan expected the hot spot. A wide band of high
+drop lies in the south strip below the tracker and RIT columns, at about
+y = 45 to 60 um. The
+M8 and M9 straps have not yet been widened over the tracker and copy
+regions as the design review asks; that, and straps or vias at the hot
+spot, come with the IR ECO.
+
+9. The project's own checks
+===========================
+
+``make -k own-checks`` on ``6_final.odb``: the floorplan (outline
+289.980 x 241.650 um, 1.2000:1, 53.99%, pin edges, macro orientation,
+halos and keep-outs, no signal on M8 or M9), SLVT share (6.37%, 5,816 of
+91,360 cells), bump feed points (120 a rail, each on its own net's M9
+strap under its pad), 17 scan chains (875 or 876 flops on ``clk``, 0.1%
+apart, 139 on ``clk_reg``), the scan shift simulation (17 chains, 2,628
+shifts) and the four-state reset simulation (10 of 10 checks) all
+passed, and each bad input failed on its own rule. ``make clock-tree``
+failed on ``clk``'s skew at SS (section 6).
+
+10. Views
+=========
+
+``make views NUM_CORES=2 ROUTE_END_ITER=2`` wrote the GDS, the abstract
+LEF, the netlist without fill cells, the SPEF, a Liberty timing model per
+corner (SS, TT, FF, each in a session of its own) and an SDC per mode into
+``build/views``. They come from a layout with routing violations and
+timing misses and are for trial integration only.
+
+11. Next steps
+==============
+
+- Route to convergence: give the router more passes at the start of a
+  session, or relieve M2 and M3 further (the channels' mouths and the
+  tracker channel hold most of the violations).
+- A repair stage on the routed database (hold at FF, the 24 ps setup miss,
+  data and clock slew), then a metal-only routing of the changes.
+- The clock tree: ``clk`` skew at SS (108.5 ps), and the tracker
+  channel's leaf nets, whose slew breaks 60 ps.
+- The V6 spacing markers: a wider cut pitch for the M6 to M7 via arrays.
+- IR: the widened M8 and M9 straps over the tracker and copy regions, and
+  more feed at the south strip.

@@ -55,5 +55,21 @@ if {$corner ne "TT"} { exit }
 # ------------------------------------------------------------------------------
 
 write_abstract_lef -bloat_occupied_layers $views/sparrow_rrs.lef
-write_verilog -remove_cells [find_physical_only_masters] $views/sparrow_rrs.v
+# Fill, decap and tap cells have no place in the netlist
+proc physical_only_masters {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set signal 0
+            foreach term [$master getMTerms] {
+                if {[$term getSigType] ni {POWER GROUND}} { set signal 1; break }
+            }
+            if {!$signal || [regexp {^(CORE_(WELLTAP|SPACER|ANTENNACELL)|ENDCAP.*)$} [$master getType]]} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+write_verilog -remove_cells [physical_only_masters] $views/sparrow_rrs.v
 write_spef $views/sparrow_rrs.spef

@@ -9,61 +9,78 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-![Placed layout of run r04](doc/layout_placed.png)
+![Placed layout of run r07](doc/layout_placed.png)
 
-Placement of run r04 after global routing (placement from commit 26ec73a,
-clock tree and routing from commit de5d0c5), drawn by `scripts/layout_png.py`:
-macros in dark grey, tracker cells red, RIT blue, hazard window and timing
-checker green, sequencer yellow, copy path purple, other logic teal.
+Placement of run r07's final database (placement from commit 26ec73a,
+routing from commit 573e68e), drawn by `scripts/layout_png.py`: macros in
+dark grey, tracker cells red, RIT blue, hazard window and timing checker
+green, sequencer yellow, copy path purple, other logic teal. The first IR
+map, with its hot spot, is in runs/r07_first_routed_gds.rst.
 
 ## Status
 
-The block is not signed off, and no routed GDS exists yet. The RTL is
-frozen at commit 26ec73a: from here on an RTL change needs a reason from a
-report, a review or a failing test.
+The block is not signed off. The RTL is frozen at commit 26ec73a: from
+here on an RTL change needs a reason from a report, a review or a failing
+test.
+
+Run r07 took the design to a routed GDS and through the whole `signoff
+run` (every group, `func`, `shift` and `mbist` at SS, TT and FF, with the
+power virus as the workload), which ended SIGNOFF FAIL: 21 groups passed
+and routing, drc, lvs, slack, clocks, electrical and ir failed. Each
+failure has a row with its figure in `signoff/pending`, and
+runs/r07_first_routed_gds.rst records the run. Figures below come from
+run r07 and its sign-off run (runs/signoff.csv) unless the table says
+otherwise.
 
 Closed: the RTL, testbench, protocol models and reference model; every
 bench run on the RTL and on the clock tree netlist; coverage and mutants
-above their bars; and, on run r04's global-routed database, `signoff`'s
-size, structure, crossings and equivalence checks and the project's scan
-chain, scan shift, four-state reset, SLVT and bump checks, each of which
-also rejects its bad inputs.
+above their bars; and, on run r07's routed database, `signoff`'s lock,
+placement, size, structure, grid, design, equivalence, crossings, macros,
+power, parasitics, corners, constraint and SDC checks, and the project's
+floorplan, scan chain, scan shift, four-state reset, SLVT and bump
+checks, each of which also rejects its bad inputs.
 
-Open: run r04 took the design through the clock tree and global routing
-(no overflow), but its detailed routing was stopped after 2 h 55 min
-because it was not converging (39,123 violations after the first pass,
-6,270 and 5,174 after the next two, mostly spacing and end-of-line rules on
-M2 and M3). The fill, final database, GDS, hand-off views, IR drop and the
-whole `signoff run` have therefore not been run. The clock tree misses its
-insertion and skew limits, and hold at FF misses after global routing,
-both traced to leaf clock nets that global routing detours around the congested tracker channel
-(runs/r04_first_full_pass.rst). Since r04 the tree stage gives each SRAM
-clock pin its own buffer, which trial r06 showed to cut the insertion at
-SS from 461 to 437 ps and the skew from 174 to 149 ps, but not hold at
-global routing (-155 ps at FF against -122 ps); it has not been detail
-routed.
+Open:
+- Detailed routing was stopped after its third pass (`ROUTE_END_ITER=2`)
+  so that the run fits a working session: 2,412 router violations remain
+  (r04 left 5,174), which give the routing, drc and lvs failures (102
+  shorts). The GDS and hand-off views of r07 are therefore for trial use
+  only.
+- Timing on the routed database (sign-off): setup -23.8 ps at SS (7
+  endpoints), hold -10.0 ps at FF (13 endpoints), data slew over 0.32 ns
+  on 154 pins at SS and clock slew 188 ps against 60 ps on 36 clock pins
+  in the tracker channel. The flow has no repair stage after detailed
+  routing yet.
+- Clock tree: `clk` meets the insertion limit at every corner (278 ps at
+  SS) but its skew at SS is 108.5 ps against 80 ps.
+- Static IR: VDD drops 2.634% and VSS 2.474% against 2.4% (3% at 1.25
+  times the power-virus power), worst on the tracker column's east side;
+  the M8 and M9 straps are not widened there yet.
+- `make signoff` has not been run whole on a clean checkout: r07 ran the
+  same stages in a working copy on r04's placement and r06's tree.
 
-Figures come from run r04 unless the table says otherwise. The bench,
-coverage and mutant figures come from `signoff run --only
-bench,coverage,mutants` on this session's commits, whose RTL is that of
-commit 26ec73a. The runs are listed in runs/README.rst.
+Since r04 global routing derates M2 and M3 more than the upper layers
+(flow/tcl/grt_pre.tcl). On r06's tree this cut hold at FF before repair
+from -218 to -79 ps and let repair at global route meet setup and hold
+(+3.4 ps and +8.7 ps), and detailed routing left half of r04's violations.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS +17 ps (func), +14 ps (mbist) after the tree; -9 ps at one SRAM write-data pin (func) and +2 ps (mbist) with global-route wires | r04, `scripts/report_timing.tcl` |
-| Register clock | 200 MHz | WNS +2,210 ps with global-route wires | r04 |
-| Scan shift | 100 MHz | WNS +103 ps after the tree | r04 |
-| Hold at FF, 8 ps uncertainty | met | +9.8 ps after the tree; -122 ps (TNS -744 ps) after global routing | r04 |
-| Clock insertion and skew | 350 ps, 80 ps | `clk` 461 ps and 174 ps at SS after the tree, 641 ps and 328 ps with global-route wires; `clk_reg` 191 ps and 28 ps | r04, `make clock-tree` |
-| SLVT share of cells | at most 32% | 6.21% | r04 global route, `make check-vt` |
-| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 53.99% | r04 floorplan |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | set in the flow; no signal wire above M7 in detailed routing | `scripts/check_floorplan.tcl`, r04 router log |
-| Static IR drop at 1.25 times power-virus power | 3% per rail | not run (needs the routed database) | |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS -23.8 ps (func and mbist), 7 endpoints, on the routed database; +3.4 ps at global route | `signoff` slack, r07 |
+| Register clock | 200 MHz | WNS +2,212 ps with global-route wires | r07, `scripts/report_timing.tcl` on `5_1_grt.odb` |
+| Scan shift | 100 MHz | setup met; hold -10.0 ps at FF | `signoff` slack, r07 |
+| Hold at FF, 8 ps uncertainty | met | -10.0 ps (func, shift), -9.3 ps (mbist) | `signoff` slack, r07 |
+| Clock insertion and skew | 350 ps, 80 ps | `clk` 278.4 ps and 108.5 ps at SS, 205.1 ps and 79.6 ps at TT, 168.6 ps and 65.2 ps at FF; `clk_reg` at most 94.6 ps and 12.9 ps | r07, `make clock-tree` |
+| SLVT share of cells | at most 32% | 6.37% | r07, `make check-vt` |
+| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 53.99% | r07, `make check-floorplan` |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | r07, `make check-floorplan` |
+| Static IR drop at 1.25 times power-virus power | 3% per rail | 2.634% (VDD) and 2.474% (VSS) at 1x against 2.4%, i.e. 3.29% and 3.09% at 1.25x | `signoff` ir, r07 |
+| Power of the power-virus workload | | 48.6 mW | `signoff` power, r07 |
 | Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 410 | `signoff` bench, `+test=workload` |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 3,367 (median 3,621) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500` |
-| Cell count | about 50,000 | 85,391 at synthesis | r04 |
-| Testbench runs | all pass | 12 of 12 on the RTL and on the clock tree netlist; 95.2% of lines and 94.4% of branches; mutants 27 of 30 and 17 of 20 | `signoff` bench, coverage, mutants on commit 26ec73a's RTL, gatesim on r04 |
+| Cell count | about 50,000 | 85,391 at synthesis | r04 synthesis, used by r07 |
+| Testbench runs | all pass | 16 of 16 bench items, 24 of 24 gatesim; coverage and mutants pass | `signoff` run of r07 |
 
 Open items are listed with their figures in `signoff/pending`. Besides the
 back end, the main ones are the workload rate (the power-virus workload
@@ -110,10 +127,14 @@ must reject, are listed in the following table.
 The static IR limit of 3% per rail at 1.25 times the power-virus power is
 judged by `signoff` itself, whose `ir` check holds the drop at the
 workload's own power to 2.4% (static drop scales with current), so the
-project has no script of its own for it.
+project has no script of its own for it. `scripts/ir_png.py` draws
+sign-off's voltage file over the layout.
 
 Make build/ a link to a folder outside the checkout before a long run. A
-stage reruns when the content of its inputs changes.
+stage reruns when the content of its inputs changes. `ROUTE_END_ITER`
+(default 64, the flow's) sets the detailed router's last pass; run r07
+used `make gds NUM_CORES=8 ROUTE_END_ITER=2`, whose passes took 2 h 16 min
+at up to 38 GB.
 
 ## Layout of the repository
 
