@@ -260,7 +260,12 @@ said (next table), so paths that the repair judged safe now miss.
 With the routed, extracted wires the insertion delay meets 350 ps at
 every corner; the estimates of sections 3 and 4 (536 ps at SS) used the
 platform's per-layer wire values, far above the extraction's. The skew
-misses 80 ps at SS by 28.5 ps.
+misses 80 ps at SS by 28.5 ps. At SS the earliest flop is
+``u_copy_buf.capture_data[130]`` (155.2 ps rising, 169.8 ps falling), in
+the copy channel at the east edge, and the latest
+``u_window.g_hazard[0].entry[10]`` (252.3 ps rising, 278.4 ps falling),
+a hazard window register, so the spread is now between the copy channel
+and the window, not in the tracker channel.
 
 7. The whole sign-off run
 =========================
