@@ -303,10 +303,14 @@ check-vt-fails:
 check-bumps:
 	BUMPS=$(BUMPS_TOML) $(CHECK_BUMPS) 2>&1 | tee $(BUILD)/check_bumps.log
 
-# The check must reject a point off its strap, one under the wrong net and a
-# malformed line
+# The check must reject a point off its strap, one under the wrong net, a
+# malformed line and a mesh with a strap missing
 check-bumps-fails:
-	@for case in off_strap wrong_net; do \
+	@if BUMPS=$(BUMPS_TOML) CHECK_GRID_EDIT=tests/cases/bumps_strap_gap.tcl \
+	    $(CHECK_BUMPS) > $(BUILD)/check_bumps_strap_gap.log 2>&1; then \
+	    echo "check_bumps passed the case bumps_strap_gap"; exit 1; \
+	fi; \
+	for case in off_strap wrong_net; do \
 	    if BUMPS=$(BUMPS_TOML) CHECK_EDIT=tests/cases/bumps_$$case.tcl \
 	        $(CHECK_BUMPS) > $(BUILD)/check_bumps_$$case.log 2>&1; then \
 	        echo "check_bumps passed the case bumps_$$case"; exit 1; \
@@ -317,7 +321,8 @@ check-bumps-fails:
 	fi; \
 	grep "^FAIL VDD point .* is not on an M9 wire" $(BUILD)/check_bumps_off_strap.log; \
 	grep "^FAIL VSS point .* is in the pad of the VDD bump" $(BUILD)/check_bumps_wrong_net.log; \
-	grep "^FAIL line .* is not parsed" $(BUILD)/check_bumps_unparsed.log
+	grep "^FAIL line .* is not parsed" $(BUILD)/check_bumps_unparsed.log; \
+	grep "^FAIL M9 VDD straps: .* half the bump pitch" $(BUILD)/check_bumps_strap_gap.log
 
 # Insertion delay and skew at every corner, one OpenROAD run a corner
 clock-tree:

@@ -5,7 +5,8 @@
 # openroad -exit scripts/check_bumps.tcl, with CHECK_DB (database with the
 # grid), BUMPS (feed points written by scripts/bumps.tcl), CHECK_SETTINGS
 # (flow settings, by default flow/config.mk) and, for a test case, CHECK_EDIT
-# (Tcl sourced on the parsed feed points before they are judged).
+# (Tcl sourced on the parsed feed points before they are judged) or
+# CHECK_GRID_EDIT (Tcl sourced on the database before its straps are read).
 
 set failures 0
 proc pass {text} { puts "PASS $text" }
@@ -128,6 +129,17 @@ if {$layer eq "NULL"} {
     exit 1
 }
 set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+
+# A test case of the grid edits the database in memory before the straps
+# are read (CHECK_GRID_EDIT)
+if {[info exists ::env(CHECK_GRID_EDIT)]} {
+    if {![file exists $::env(CHECK_GRID_EDIT)]} {
+        fail "test case $::env(CHECK_GRID_EDIT) is missing"
+        exit 1
+    }
+    puts "INFO test case [file tail $::env(CHECK_GRID_EDIT)]"
+    source $::env(CHECK_GRID_EDIT)
+}
 
 set straps {}
 foreach net_name $nets {
