@@ -257,8 +257,12 @@ Write queue pressure
 --------------------
 
 A write queue that is full when T4 brings a write that it cannot merge
-retires its oldest entry in that cycle, even over a T2 read of the same
-macro. That read is cancelled, and the operation enters T1 again, so no ACT
+retires the entry of its first slot in that cycle, even over a T2 read of the
+same macro, and the new write takes that slot. After an earlier overflow the
+first slot holds the newer entry, so the queue is not kept in age order. The
+order does not change the table: the two entries always hold different sets
+(a write to a queued set merges), and a T2 read of a queued set takes the
+entry from the queue, not from the macro. That read is cancelled, and the operation enters T1 again, so no ACT
 is lost to a full queue. A cancelled restore stays pending, and a cancelled sweep
 operation moves the sweep pointer back to its set.
 
