@@ -130,16 +130,20 @@ if {$layer eq "NULL"} {
 }
 set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
 
-# A test case of the grid edits the database in memory before the straps
-# are read (CHECK_GRID_EDIT)
-if {[info exists ::env(CHECK_GRID_EDIT)]} {
-    if {![file exists $::env(CHECK_GRID_EDIT)]} {
-        fail "test case $::env(CHECK_GRID_EDIT) is missing"
+# A test case named by the variable, sourced at the caller's level
+proc source_case {variable} {
+    if {![info exists ::env($variable)]} return
+    if {![file exists $::env($variable)]} {
+        fail "test case $::env($variable) is missing"
         exit 1
     }
-    puts "INFO test case [file tail $::env(CHECK_GRID_EDIT)]"
-    source $::env(CHECK_GRID_EDIT)
+    puts "INFO test case [file tail $::env($variable)]"
+    uplevel #0 [list source $::env($variable)]
 }
+
+# A test case of the grid edits the database in memory before the straps
+# are read
+source_case CHECK_GRID_EDIT
 
 set straps {}
 foreach net_name $nets {
@@ -218,14 +222,7 @@ judge $covered [format "%d x %d bumps, die edges %.1f, %.1f, %.1f and %.1f um fr
 # Feed points against straps and pads
 # ------------------------------------------------------------------------------
 
-if {[info exists ::env(CHECK_EDIT)]} {
-    if {![file exists $::env(CHECK_EDIT)]} {
-        fail "test case $::env(CHECK_EDIT) is missing"
-        exit 1
-    }
-    puts "INFO test case [file tail $::env(CHECK_EDIT)]"
-    source $::env(CHECK_EDIT)
-}
+source_case CHECK_EDIT
 
 set tally {}
 foreach net_name $nets {
