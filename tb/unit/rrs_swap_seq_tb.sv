@@ -442,9 +442,9 @@ module rrs_swap_seq_tb;
     // DRAM rows of the swap bank and PHY data
     // -------------------------------------------------------------------------
 
-    reg  [16:0]  row_id [0:3];
-    reg          row_used [0:3];
-    reg  [319:0] row_data [0:1023];
+    reg  [16:0]  row_id [0:7];
+    reg          row_used [0:7];
+    reg  [319:0] row_data [0:2047];
     integer      r;
     integer      b;
 
@@ -462,7 +462,7 @@ module rrs_swap_seq_tb;
         integer      found;
         begin
             found = -1;
-            for (i = 0; i < 4; i = i + 1)
+            for (i = 0; i < 8; i = i + 1)
                 if (row_used[i] && row_id[i] == row)
                     found = i;
             row_slot = found;
@@ -475,7 +475,7 @@ module rrs_swap_seq_tb;
         begin
             if (row_slot(row) < 0) begin
                 free = -1;
-                for (r = 3; r >= 0; r = r - 1)
+                for (r = 7; r >= 0; r = r - 1)
                     if (!row_used[r])
                         free = r;
                 row_used[free] = 1'b1;
@@ -879,7 +879,7 @@ module rrs_swap_seq_tb;
         expected_next = 0;
         for (k = 0; k < 8; k = k + 1)
             map_valid[k] = 1'b0;
-        for (k = 0; k < 4; k = k + 1)
+        for (k = 0; k < 8; k = k + 1)
             row_used[k] = 1'b0;
         for (k = 0; k < 64; k = k + 1) begin
             read_due[k] = 1'b0;

@@ -5,7 +5,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/rtl_core2
+build=${WINDOW_SEQ_BUILD:-$root/build/rtl_core2}
 mkdir -p "$build"
 cd "$root"
 
