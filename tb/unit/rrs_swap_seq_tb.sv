@@ -4,6 +4,16 @@
 
 `timescale 1ns/10ps
 
+// Waits on falling edges for at most limit cycles
+`define WAIT_FOR(condition, limit, message) \
+    waited = 0; \
+    while (!(condition) && waited < (limit)) begin \
+        @(negedge clk); \
+        waited = waited + 1; \
+    end \
+    if (!(condition)) \
+        defer_fail(message);
+
 module rrs_swap_seq_tb;
 
     localparam [3:0] CMD_ACT  = 4'd1;
@@ -36,6 +46,12 @@ module rrs_swap_seq_tb;
     localparam [4:0]  SWAP_BANK = 5'd3;
     localparam [16:0] ROW_A = 17'd100;
     localparam [4:0]  OTHER_BANK = 5'd21;
+    localparam [16:0] ROW_C = 17'd500;
+    localparam [16:0] ROW_D = 17'd600;
+    localparam [16:0] WALK_X1 = 17'd1000;
+    localparam [16:0] WALK_Y1 = 17'd1001;
+    localparam [16:0] WALK_X2 = 17'd2000;
+    localparam [16:0] WALK_Y2 = 17'd2001;
 
     reg clk = 1'b0;
     always #0.5 clk = ~clk;
@@ -762,6 +778,133 @@ module rrs_swap_seq_tb;
     end
 
     // -------------------------------------------------------------------------
+    // Walker model
+    // -------------------------------------------------------------------------
+
+    // The model offers its next pair in the cycle after an unswap finishes,
+    // without the scan of the real walker, so that the pair and a waiting
+    // swap request meet at the sequencer's next choice.
+    reg  [16:0] walk_row_x [0:3];
+    reg  [16:0] walk_row_y [0:3];
+    integer     walk_count = 0;
+    integer     walk_next = 0;
+    reg         walk_model = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst && walk_model && unswap_finished) begin
+            if (walk_next < walk_count) begin
+                unswap_valid <= 1'b1;
+                unswap_bank <= SWAP_BANK;
+                unswap_row_x <= walk_row_x[walk_next];
+                unswap_row_y <= walk_row_y[walk_next];
+                walk_next = walk_next + 1;
+            end else begin
+                walker_busy <= 1'b0;
+                walk_model <= 1'b0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Deferral monitor
+    // -------------------------------------------------------------------------
+
+    // Messages of these checks are always printed, so that a failing case
+    // shows them even after many other errors.
+    task defer_fail;
+        input [8*96-1:0] message;
+        begin
+            errors = errors + 1;
+            $display("ERROR cycle %0d: %0s", cycle, message);
+        end
+    endtask
+
+    // operations in the order they start, seen at the ports
+    reg         start_walker [0:15];
+    reg  [16:0] start_row [0:15];
+    reg         start_swap_waited [0:15];
+    reg         start_offer_waited [0:15];
+    reg         start_walker_busy [0:15];
+    reg         start_urgent [0:15];
+    integer     starts = 0;
+
+    // port values of the previous cycle, in which a start is decided
+    reg         busy_before;
+    reg         deferred_before;
+    reg         walker_busy_before;
+    reg         unswap_valid_before;
+    reg         swq_valid_before;
+    reg         urgent_before;
+    reg  [16:0] swq_row_before;
+    reg  [16:0] unswap_row_before;
+
+    reg         defer_checks = 1'b0;
+    reg         watch_unswap = 1'b0;
+    reg         after_unswap = 1'b0;
+    integer     defer_cycle = -1;
+    integer     walker_finish_cycle = -1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            busy_before <= 1'b0;
+        end else begin
+            busy_before <= busy;
+            deferred_before <= deferred;
+            walker_busy_before <= walker_busy;
+            unswap_valid_before <= unswap_valid;
+            swq_valid_before <= swq_valid;
+            urgent_before <= walker_urgent;
+            swq_row_before <= swq_row;
+            unswap_row_before <= unswap_row_x;
+
+            // a start is the first busy cycle, and unswap_taken tells the source
+            if (defer_checks && busy && !busy_before && starts < 16) begin
+                start_walker[starts] = unswap_taken;
+                start_row[starts] = unswap_taken ? unswap_row_before : swq_row_before;
+                start_swap_waited[starts] = swq_valid_before;
+                start_offer_waited[starts] = unswap_valid_before;
+                start_walker_busy[starts] = walker_busy_before;
+                start_urgent[starts] = urgent_before;
+                $display("cycle %0d: start %0d, %0s of row %0d, deferred %0b, walker busy %0b, offer %0b, swap waiting %0b",
+                         cycle, starts, unswap_taken ? "walker unswap" : "swap", start_row[starts],
+                         deferred_before, walker_busy_before, unswap_valid_before, swq_valid_before);
+                if (!unswap_taken && deferred_before && walker_busy_before)
+                    defer_fail("swap started while deferred and the walker busy");
+                starts = starts + 1;
+            end
+
+            // every deferral pops its request and raises deferred
+            if (defer_checks && ev_swap_deferred) begin
+                defer_cycle = cycle;
+                if (!swq_pop)
+                    defer_fail("deferral without swq_pop");
+            end
+            if (defer_checks && defer_cycle >= 0 && cycle == defer_cycle + 1 && !deferred && !deferred_before)
+                defer_fail("deferred not raised by the deferral");
+
+            // from the deferral to the walker's unswap commit
+            if (watch_unswap && defer_cycle >= 0) begin
+                if (unswap_finished) begin
+                    walker_finish_cycle = cycle;
+                    watch_unswap <= 1'b0;
+                    after_unswap <= 1'b1;
+                end else if (!deferred && cycle > defer_cycle) begin
+                    defer_fail("deferred dropped before the walker's unswap committed");
+                    watch_unswap <= 1'b0;
+                end
+            end
+
+            // from the cycle after that commit to the next start
+            if (after_unswap) begin
+                if (deferred)
+                    defer_fail("deferred still high after the walker's unswap committed");
+                if (deferred || (busy && !busy_before))
+                    after_unswap <= 1'b0;
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
     // Scheduler
     // -------------------------------------------------------------------------
 
@@ -822,6 +965,9 @@ module rrs_swap_seq_tb;
     // -------------------------------------------------------------------------
 
     reg  [16:0] partner;
+    reg  [16:0] partner_c;
+    integer     first_start;
+    integer     waited;
     integer     k;
     integer     start;
 
@@ -993,6 +1139,149 @@ module rrs_swap_seq_tb;
         $display("reserves %0d, deferrals %0d, hold cycles %0d, act hold cycles %0d, full cycles %0d, beats written %0d", reserves, deferrals, hold_cycles, act_hold_cycles, full_cycles, beats_written);
         if (reserves != 2 || deferrals != 1 || swap_commits != 1)
             fail("operation counts differ");
+
+        // -- Deferral while the walker is busy ---------------------------------
+        // Two walker pairs are in the RIT, the first one offered, when the
+        // swap of row ROW_C starts and its reservation is refused.
+        map_add(SWAP_BANK, WALK_X1, WALK_Y1);
+        map_add(SWAP_BANK, WALK_Y1, WALK_X1);
+        map_add(SWAP_BANK, WALK_X2, WALK_Y2);
+        map_add(SWAP_BANK, WALK_Y2, WALK_X2);
+        walk_row_x[0] = WALK_X2;
+        walk_row_y[0] = WALK_Y2;
+        walk_count = 1;
+        walk_next = 0;
+        expect_copy(WALK_X1, WALK_Y1);
+        refuse_next_reserve = 1'b1;
+        first_start = starts;
+
+        @(negedge clk);
+        defer_checks = 1'b1;
+        defer_cycle = -1;
+        watch_unswap = 1'b1;
+        walk_model = 1'b1;
+        walker_busy = 1'b1;
+        unswap_bank = SWAP_BANK;
+        unswap_row_x = WALK_X1;
+        unswap_row_y = WALK_Y1;
+        unswap_valid = 1'b1;
+        swq_row = ROW_C;
+        swq_valid = 1'b1;
+
+        `WAIT_FOR(ev_swap_deferred, 200, "swap of ROW_C not deferred")
+        if (!walker_busy || !unswap_valid)
+            defer_fail("stimulus: walker not busy with an offer at the deferral");
+
+        // the request is raised again as soon as the pop has cleared it
+        @(negedge clk);
+        if (busy || swq_valid || starts != first_start + 1)
+            defer_fail("stimulus: sequencer not idle before the request is raised again");
+        swq_valid = 1'b1;
+
+        `WAIT_FOR(unswap_finished, 8000, "walker unswap of the offered pair not finished")
+        $display("cycle %0d: deferred from cycle %0d, walker unswap finished at cycle %0d", cycle, defer_cycle, walker_finish_cycle);
+        wait_cycles(4);
+        check_rows(WALK_X1, WALK_Y1, WALK_Y1, WALK_X1);
+        if (expected_next != expected_count)
+            fail("walker unswap ended before its last command");
+
+        `WAIT_FOR(lock_valid && lock_row_a == ROW_C, 200, "swap of ROW_C not claimed after the walker unswap")
+        partner_c = lock_row_b;
+        expect_copy(ROW_C, partner_c);
+        `WAIT_FOR(ev_swap_commit, 8000, "swap of ROW_C not committed")
+        expect_copy(WALK_X2, WALK_Y2);
+        wait_cycles(4);
+        check_rows(ROW_C, partner_c, partner_c, ROW_C);
+
+        `WAIT_FOR(!walker_busy, 8000, "walker still busy after its last pair")
+        wait_cycles(4);
+        if (expected_next != expected_count)
+            fail("second walker unswap ended before its last command");
+        check_rows(WALK_X2, WALK_Y2, WALK_Y2, WALK_X2);
+
+        // start order: the refused swap, the walker's offered pair, the
+        // waiting swap ahead of the walker's next pair, then that pair
+        if (starts != first_start + 4) begin
+            errors = errors + 1;
+            $display("ERROR: %0d operations started, 4 expected", starts - first_start);
+        end
+        if (start_walker[first_start] || start_row[first_start] != ROW_C)
+            defer_fail("first operation is not the swap of ROW_C");
+        if (!start_walker[first_start + 1] || start_row[first_start + 1] != WALK_X1)
+            defer_fail("walker unswap not started ahead of the waiting swap after the deferral");
+        if (!start_swap_waited[first_start + 1])
+            defer_fail("stimulus: no swap request waited when the walker unswap started");
+        if (start_walker[first_start + 2] || start_row[first_start + 2] != ROW_C)
+            defer_fail("waiting swap not started after the walker's one unswap");
+        if (!start_offer_waited[first_start + 2] || !start_walker_busy[first_start + 2] || start_urgent[first_start + 2])
+            defer_fail("stimulus: walker not offering, not busy, or urgent when the swap started");
+        if (!start_walker[first_start + 3] || start_row[first_start + 3] != WALK_X2)
+            defer_fail("walker's second pair not started after the swap");
+        if (walker_finish_cycle < 0)
+            defer_fail("walker unswap after the deferral never seen");
+        for (k = 0; k < 8; k = k + 1)
+            if (map_valid[k] && (map_row[k] == WALK_X1 || map_row[k] == WALK_X2))
+                fail("RIT entry of a walker pair left");
+
+        // -- Deferral cleared by a flip ----------------------------------------
+        // The walker is busy scanning, with no pair offered.
+        refuse_next_reserve = 1'b1;
+        first_start = starts;
+        @(negedge clk);
+        walker_busy = 1'b1;
+        swq_row = ROW_D;
+        swq_valid = 1'b1;
+        `WAIT_FOR(ev_swap_deferred, 200, "swap of ROW_D not deferred")
+        @(negedge clk);
+        swq_valid = 1'b1;
+        refuse_next_reserve = 1'b1;
+
+        wait_cycles(40);
+        @(negedge clk);
+        if (!deferred)
+            defer_fail("deferred dropped while the walker is busy without an unswap");
+        if (starts != first_start + 1)
+            defer_fail("operation started while deferred and the walker busy");
+        flip = 1'b1;
+        @(negedge clk);
+        flip = 1'b0;
+        @(negedge clk);
+        if (deferred)
+            defer_fail("deferred not cleared by the flip");
+        `WAIT_FOR(starts == first_start + 2, 20, "waiting swap not started after the flip")
+
+        // -- Deferral cleared when the walker runs out of pairs ----------------
+        // The retried swap is refused again with the walker still busy.
+        `WAIT_FOR(ev_swap_deferred, 200, "retried swap of ROW_D not deferred")
+        @(negedge clk);
+        swq_valid = 1'b1;
+        refuse_next_reserve = 1'b1;
+
+        wait_cycles(40);
+        @(negedge clk);
+        if (!deferred)
+            defer_fail("deferred dropped while the walker is busy without an unswap");
+        if (starts != first_start + 2)
+            defer_fail("operation started while deferred and the walker busy");
+        walker_busy = 1'b0;
+        @(negedge clk);
+        @(negedge clk);
+        if (deferred)
+            defer_fail("deferred not cleared when walker_busy fell");
+        `WAIT_FOR(starts == first_start + 3, 20, "waiting swap not started after walker_busy fell")
+        if (start_walker[first_start + 2] || start_walker[first_start + 1])
+            defer_fail("walker unswap started without an offer");
+
+        // the last attempt is deferred with the walker idle and not raised again
+        `WAIT_FOR(ev_swap_deferred, 200, "third swap of ROW_D not deferred")
+        wait_cycles(20);
+        if (deferred || busy || swq_valid)
+            defer_fail("deferral with the walker idle left deferred or the request behind");
+        defer_checks = 1'b0;
+
+        $display("reserves %0d, deferrals %0d, swap commits %0d, unswap commits %0d", reserves, deferrals, swap_commits, unswap_commits);
+        if (reserves != 7 || deferrals != 5 || swap_commits != 2 || unswap_commits != 3)
+            fail("operation counts differ after the deferral cases");
         if (errors == 0)
             $display("PASS rrs_swap_seq_tb");
         else
