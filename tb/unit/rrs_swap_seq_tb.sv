@@ -1179,8 +1179,8 @@ module rrs_swap_seq_tb;
         swq_valid = 1'b1;
 
         `WAIT_FOR(unswap_finished, 8000, "walker unswap of the offered pair not finished")
-        $display("cycle %0d: deferred from cycle %0d, walker unswap finished at cycle %0d", cycle, defer_cycle, walker_finish_cycle);
         wait_cycles(4);
+        $display("cycle %0d: deferred from cycle %0d, walker unswap finished at cycle %0d", cycle, defer_cycle, walker_finish_cycle);
         check_rows(WALK_X1, WALK_Y1, WALK_Y1, WALK_X1);
         if (expected_next != expected_count)
             fail("walker unswap ended before its last command");
