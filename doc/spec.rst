@@ -411,8 +411,12 @@ section 18.9. The longest reservation of the fill test (section
 
 If no chain is found, the swap is deferred. Its request leaves the
 swap request queue, a restore operation puts the aggressor's count back at
-the threshold, DEFERRED counts up, STATUS.swap_deferred is set, and the
-walker goes ahead of new swaps while it has pairs to restore.
+the threshold, DEFERRED counts up and STATUS.swap_deferred is set. The
+walker's next pair then goes ahead of new swaps, and the deferral is cleared
+when that unswap commits, when the walker has no pairs left or at a flip.
+One unswap frees the two RIT entries of a pair, which may be the room that
+the search lacked. New swaps go first again after it, so rows at the
+threshold do not wait for the whole previous epoch's walk.
 
 Swap sequencer
 ==============
@@ -1324,10 +1328,9 @@ Outside the conditions above no bound holds, for the following reasons.
   row waited 79,147 cycles and took 1,342 more ACTs. Each row that goes
   ahead adds a swap and its partner draws, about 7,300 cycles.
 * A deferred swap leaves the queue, and its row is raised again at its next
-  ACT behind the queue. After a deferral the walker goes ahead of new swaps
-  (section 6.4), so the wait can grow by the previous epoch's pairs at T_op
-  each. The sequencer clears the deferral after one unswap of the walker,
-  which section 6.4 does not state.
+  ACT behind the queue. After a deferral one walker unswap goes ahead of new
+  swaps (section 6.4), so each deferral adds one T_op to the wait, and a
+  search that fails again defers the swap again.
 * An urgent walker goes ahead of new swaps (section 10.1) in the same way.
 * A forwarded command that waits at the issue stage for its timing holds
   back every engine ACT and CAS (Interface Specification, section 7.3). In
