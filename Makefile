@@ -63,11 +63,11 @@ ROUTE_END_ITER ?= 64
 route_SETTINGS  = ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Post-route repair on extracted wires (ECO=0 skips it): slack margins in ps,
-# and the router's last pass for the changed nets and the violations left
+# and the last pass of the router, which routes the whole design again
 ECO                ?= 1
 ECO_SETUP_MARGIN   ?= 10
 ECO_HOLD_MARGIN    ?= 5
-ECO_ROUTE_END_ITER ?= 3
+ECO_ROUTE_END_ITER ?= 64
 eco_SETTINGS        = ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
                       ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)
 
@@ -443,7 +443,7 @@ IR_ECO_START          ?= $(FINAL_DB)
 IR_ECO_SDC            ?= $(ORFS_RESULTS)/6_final.sdc
 IR_BEFORE             ?= build/signoff/full
 IR_ECO_DETAILED_ROUTE ?= 1
-IR_ECO_ROUTE_END_ITER ?= 3
+IR_ECO_ROUTE_END_ITER ?= 64
 ir_eco_SETTINGS        = IR_ECO_START=$(IR_ECO_START) IR_BEFORE=$(IR_BEFORE) \
                          IR_ECO_DETAILED_ROUTE=$(IR_ECO_DETAILED_ROUTE) IR_ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER)
 IR_ECO_INPUTS          = $(IR_ECO_START) eco/ir_eco.tcl eco/ir_eco_settings.tcl eco/ir_before.py \

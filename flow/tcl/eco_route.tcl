@@ -5,6 +5,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_route.sdc
 
+# The router takes every net that has a guide, and the database keeps the
+# global route's guides for all nets. Beside their old wires it routed every
+# net again over them (3.2 million violations in its first pass, 42 GB, run
+# r10). With the guides of unchanged nets cleared it found no violations but
+# grew to 36 GB within a fifth of the first pass. So every signal net is
+# routed again from its guides, as in the main route.
+set rerouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+}
+utl::info FLW 955 "eco_route: wires of $rerouted nets removed, routed again from their guides"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1
 
