@@ -574,6 +574,19 @@ if {$::env(IR_ECO_DETAILED_ROUTE) == 0} {
     exit
 }
 
+# The router takes every net that has a guide, and every net keeps its
+# guide from the main route, so it would route all of them again beside
+# their old wires (3.2 million violations in the first pass of the repair
+# after routing on run r10). Every signal net is routed again from its
+# guide instead, the cut nets from their new ones.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+}
+utl::info FLW 965 "ir_eco: wires of $cleared more nets removed, routed again from their guides"
+
 detailed_route -output_drc $reports/6_0_ir_eco_drc.rpt \
     -droute_end_iter $::env(IR_ECO_ROUTE_END_ITER) -verbose 1
 
