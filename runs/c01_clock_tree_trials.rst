@@ -325,3 +325,56 @@ clusters, so the leaf count did not fall. T12 cut regions longer than
 tree, with placement parasitics, its taps spread from 368.6 to 428.5 ps
 against T10b's 334.8 to 394.4 ps, because the 29 tap inputs load the root's
 net, and the trial was stopped there. Neither is taken.
+
+Taps at their groups with repeated branches (after run r10)
+===========================================================
+
+Run r10's tree (T10b on r10's placement) read 334.5 to 572.3 ps at SS at
+global route, far later than T10b's trial. The east taps' inputs came at
+316.2 and 327.3 ps, against 223 to 250 ps at the first delay buffer of the
+other taps. The tree builder moves each tap from the root to its group, so
+the root's net crossed the die to every tap, and its long-wire repair put
+three BUFx16f on that net, one of them driving 100 to 150 um to both east
+taps. Balancing after the tree, with placement parasitics, saw the east
+taps at 402.2 to 432.8 ps and gave them no delay, while the global route
+made them 80 to 100 ps later than the rest. The copy buffer macros hang on
+twins of east leaves and came with them (506 to 523 ps).
+
+Trial T13 places each tap at its group's centre itself and feeds it from
+the root over BUFx24 repeaters every 80 um on an L-shaped path, with the
+trunk's spacing rule (``TAP_BRANCH_SPACING``). The SRAM taps at the root
+now start at the trunk's last buffer. Both trials ran
+``scripts/trials/tree_trial.sh`` on r10's placement, without timing repair,
+and the following table gives the arrivals by region at SS at global route
+(``scripts/trials/clock_levels.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - T13a, the flow of run r10 (ps)
+     - T13b, taps with repeated branches (ps)
+   * - Copy path
+     - 391.0 to 545.1
+     - 380.2 to 444.4
+   * - East logic
+     - 399.6 to 542.2
+     - 409.2 to 444.0
+   * - RIT
+     - 390.5 to 431.4
+     - 373.9 to 423.1
+   * - South strip
+     - 390.8 to 432.2
+     - 380.1 to 449.6
+   * - Tracker
+     - 397.0 to 442.1
+     - 372.8 to 420.2
+   * - All sinks
+     - 390.5 to 545.1 (skew 154.6)
+     - 372.8 to 449.6 (skew 76.8)
+
+T13b meets the skew limit at global route and takes 95 ps off the latest
+sink, but still misses 350 ps. The trunk from the southwest pin reaches
+the root at about 162 ps, and each tap's tree below adds 150 to 190 ps.
+The tree builder's long-wire repair still found three long wires. T13b has
+not been routed and is not in the flow of run r10.
