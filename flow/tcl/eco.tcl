@@ -66,12 +66,15 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-# HB delay cells are freed for hold, as at the tree
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -verbose
+
+# HB delay cells are freed for hold only. Freed before the slew repair on
+# run r10, they served it as long-wire buffers (HB1xp67 at 356 to 393 ps of
+# slew), and setup fell from -54.7 to -188.0 ps once routed, since the new
+# nets had only wire-load estimates during the repair.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Only new and resized cells move
