@@ -60,6 +60,11 @@ foreach inst [$block getInsts] {
 # Repair
 # ------------------------------------------------------------------------------
 
+# The fill step sets no cell list of its own, so the flow's barred cells
+# are barred here again. Without them the slew repair of run r10 used
+# HB1xp67 delay cells as long-wire buffers (356 to 393 ps of slew).
+set_dont_use $::env(DONT_USE_CELLS)
+
 remove_fillers
 source $::env(FLOW_DIR)/tcl/grt_pre.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -70,10 +75,9 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -skip_buffer_removal -verbose
 
-# HB delay cells are freed for hold only. Freed before the slew repair on
-# run r10, they served it as long-wire buffers (HB1xp67 at 356 to 393 ps of
-# slew), and setup fell from -54.7 to -188.0 ps once routed, since the new
-# nets had only wire-load estimates during the repair.
+# HB delay cells are freed for hold only, as at the tree. On run r10 they
+# served the slew repair, and setup fell from -54.7 to -188.0 ps once
+# routed, since the new nets had only wire-load estimates in the repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
