@@ -1,0 +1,135 @@
+=========================================
+Run r10: make signoff on a clean checkout
+=========================================
+
+1. Run
+======
+
+Run r10 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
+commit e3100d1 with an empty build folder and the pinned 8 threads. It is
+the first full run with the flow changes after run r09: 0.5 um between
+stacked table macros, the trunk's spacing rule at the default width and
+not on the root's net, tree T10b (SRAMs far from every leaf on repeated
+taps of their own, a two-stage trunk), and the repair after routing with
+its router in a process of its own.
+
+The repair after routing failed twice in its router and once in its cell
+choice (section 4). Each time the flow was fixed, the checkout was brought
+forward to the fix and ``make signoff SIGNOFF_ARGS=--record`` was started
+again. The stamps, which hash each stage's inputs, reused synthesis to
+detailed routing, so only the repair and what follows it ran again. The
+stages up to routing therefore come from commit e3100d1 and the repair and
+everything after it from commit a7a3016, whose changes between the two
+touch only the repair stage, the bump check's bad inputs, unit benches
+and documents.
+
+The stages took the following times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Peak memory
+   * - Synthesis
+     - 3 min 20 s
+     - 0.6 GB
+   * - Floorplan, grid, global placement, resizing, detailed placement
+     - 9 min
+     - 2.0 GB
+   * - Clock tree with repair
+     - 7 min 13 s
+     - 2.1 GB
+   * - Global routing with repair
+     - 45 min 12 s
+     - 3.7 GB
+   * - Detailed routing, passes 0 to 6
+     - 57 min 35 s
+     - 37.1 GB
+   * - Repair after routing, repair and incremental global route
+     - 3 min 53 s
+     - 4.5 GB
+   * - Repair after routing, detailed route of every net
+     - RESULT_ECO_ROUTE
+     - RESULT_ECO_MEM
+
+2. Tree and global routing
+==========================
+
+The tree step inserted 3,111 hold buffers. The repair at global route
+added 260 slew buffers in 139 nets, 102 setup buffers and 18 hold
+buffers (r09: 119 slew and 816 hold buffers). Its hold table first grew
+to 3,570 buffers and then fell back to 13 in one iteration, and the
+repair ended at -0.6 ps against its 10 ps margin (RSZ-0064). Global
+routing had no overflow, with M2 at 37.1% and M3 at 38.6% (r09: 36.8%
+and 38.1%).
+
+At global route ``clk`` read 334.5 to 572.3 ps at SS, later than trial
+T10b on r09's placement (339.4 to 406.5 ps). The east taps came 80 to
+100 ps after the others, because the tree builder moved every tap from
+the root to its group and left the root's net across the die, and the
+balancing after the tree, on placement parasitics, did not see it. Trial
+T13 in runs/c01_clock_tree_trials.rst gives the cause and a tree that
+reads 372.8 to 449.6 ps on the same placement.
+
+3. Detailed routing
+===================
+
+Detailed routing converged to no violations at pass 6 in 57 min 35 s at
+37.1 GB, against 10 violations after 64 passes in 2 h 43 min at 40.2 GB
+on run r09. The router's counts after each pass were as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - r09
+     - r10
+   * - 0
+     - 26,401
+     - 26,952
+   * - 1
+     - 2,859
+     - 2,690
+   * - 2
+     - 1,852
+     - 1,517
+   * - 3
+     - 76 (pass 3 of 64)
+     - 26
+   * - last
+     - 10 (pass 64)
+     - 0 (pass 6)
+
+The four M4 spacing markers of r09 at the abutted table macros' top pins
+and the six Rect Only markers on the clock root's double-width nets did
+not come back: the stacked macros now stand 0.5 um apart, and the root's
+net keeps the default rule. The routed wire is 987,367 um with 1,104,830
+vias.
+
+4. Repair after routing
+=======================
+
+The repair read setup -54.69 ps (TNS -563.85 ps) and hold +3.18 ps at SS
+and FF on the extracted routed design, with 84 slew and 3 capacitance
+misses. The stage then failed three times.
+
+- Its router, in a process of its own, routed every net again beside the
+  old wires. The database keeps the global route's guides for all nets
+  (98,695 nets with guides and wires), and the router takes every net that
+  has a guide. Its first pass reached 3.2 million violations at 80% and
+  42 GB, and it was stopped. A probe with the guides of unchanged nets
+  cleared found no violations in the first fifth of that pass but grew to
+  36 GB, and was stopped too. The router now removes every signal net's
+  wires and routes the whole design again from the guides.
+- The repaired design then read setup -187.98 ps at SS once routed. The
+  fill step, in which the repair runs, sets no list of barred cells, so
+  the slew repair used 30 HB1xp67 delay cells as long-wire buffers (356
+  to 393 ps of slew), and the setup repair saw their new nets only through
+  wire-load estimates. The repair now bars the flow's cells again and
+  frees the HB cells only for the hold repair.
+
+The third attempt inserted 66 slew buffers in 85 nets, resized 23 cells
+and split 3 loads for setup (+10.1 ps against its 10 ps margin) and added
+2 hold buffers, so 92 cells were new, resized or moved and 130 nets had
+changed. RESULT_ECO_ROUTE_TEXT
