@@ -50,8 +50,8 @@ The stages took the following times.
      - 3 min 53 s
      - 4.5 GB
    * - Repair after routing, detailed route of every net
-     - RESULT_ECO_ROUTE
-     - RESULT_ECO_MEM
+     - 1 h 17 min (router 1 h 4 min, passes 0 to 6)
+     - 36.5 GB
 
 2. Tree and global routing
 ==========================
@@ -132,4 +132,14 @@ misses. The stage then failed three times.
 The third attempt inserted 66 slew buffers in 85 nets, resized 23 cells
 and split 3 loads for setup (+10.1 ps against its 10 ps margin) and added
 2 hold buffers, so 92 cells were new, resized or moved and 130 nets had
-changed. RESULT_ECO_ROUTE_TEXT
+changed. Its router then routed every net again from the guides, with
+26,954, 2,725, 1,645, 28, 3, 3 and no violations after passes 0 to 6, in
+1 h 4 min at 36.5 GB, to 984,807 um of wire and 1,104,694 vias.
+
+The new wiring undid the setup repair. Read on the flow's extraction after
+the route, setup at SS was -55.13 ps (TNS -453.73 ps) and hold +0.81 ps,
+against -54.69 ps and +3.18 ps before the repair, and the slew repair held
+only in part (worst place19014/A at 0.375 ns). Repairing a design whose
+every net is routed again cannot hold a margin of 10 ps, so the repair
+needs either an incremental route of the changed nets alone or margins
+that cover the change of routing, and neither is in this run.
