@@ -143,3 +143,36 @@ only in part (worst place19014/A at 0.375 ns). Repairing a design whose
 every net is routed again cannot hold a margin of 10 ps, so the repair
 needs either an incremental route of the changed nets alone or margins
 that cover the change of routing, and neither is in this run.
+
+5. Own checks
+=============
+
+``make -k own-checks`` ran on the final database beside the sign-off run.
+Every check passed and rejected its bad inputs except the clock tree,
+which failed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion / skew (ps)
+     - ``clk_reg`` insertion / skew (ps)
+   * - SS
+     - 505.2 / 164.1
+     - 148.2 / 24.3
+   * - TT
+     - 425.7 / 147.5
+     - 117.7 / 20.0
+   * - FF
+     - 384.4 / 142.3
+     - 102.5 / 18.1
+
+The other checks read: floorplan (outline 289.980 x 241.650 um, ratio
+1.2000, 54.44% starting utilization, 13 macros placed as planned), SLVT
+5.86% (5,631 of 96,071 cells), 17 scan chains of 14,257 flops within 0.1%
+of each other, the scan shift of all 17 chains (2,649 shifts), the reset
+simulation (10 passed), and the bumps (240 feed points on 15 VDD and 15
+VSS bumps), with the new case of a missing M9 strap rejected.
+
+The clock tree is 48 ps later at SS than run r09's, because the east taps
+came late (section 2).
