@@ -176,3 +176,79 @@ VSS bumps), with the new case of a missing M9 strap rejected.
 
 The clock tree is 48 ps later at SS than run r09's, because the east taps
 came late (section 2).
+
+6. Sign-off
+===========
+
+``make signoff-run SIGNOFF_ARGS=--record`` ran on the final database in
+1 h 10 min and ended as follows.
+
+::
+
+    SIGNOFF FAIL sparrow_rrs (not signed off): 21 passed; failed: routing,
+    drc, lvs, clocks; open: slack, electrical, goals
+
+The following table gives each group that did not pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - r10
+     - r09
+   * - routing
+     - 41,965 violations in sign-off's router check (27,443 M2 minimum
+       area, 6,897 M3 and 2,236 M4 corner spacing, the rest end of line
+       and M5 and M6)
+     - 10
+   * - drc
+     - 45,732 deck markers (42,187 V1 enclosure by M2, 3,099 M3 and 406
+       M2 corner spacing, 33 V1 corner spacing, 6 M4 and 1 M2 spacing)
+     - 27, all on the trunk's double-width wires
+   * - lvs
+     - 14 M2 wires, vias or pins of the database missing from the GDS
+       (first at 132.816, 3.357 um)
+     - clean
+   * - clocks
+     - port skew of ``clk`` 55.4 ps at SS and 50.8 ps at TT against 50 ps
+     - met
+   * - slack
+     - setup -55.1 ps at SS in func and mbist (23 endpoints, TNS
+       -453.7 ps); hold met at every corner (+0.8 ps at FF)
+     - setup -0.4 ps, hold -2.5 ps
+   * - electrical
+     - slew over 0.32 ns on 16 pins at SS and 1 at TT, one output over
+       its load limit at every corner
+     - slew over on 81 pins at SS and 2 at TT
+   * - goals
+     - 999 requests per 1,000 cycles
+     - 999
+
+The router of the repair counted no violations after its pass 6, but
+sign-off's router check and the deck find tens of thousands on its
+wiring. The kinds (minimum area on M2, V1 enclosure by M2, corner
+spacing) are those that the router mends with patches and end-of-line
+extensions, so its wiring seems to have reached the database without
+them. The cause has not been found. The main route before the repair also
+counted none and has not been through sign-off, so a run with ``ECO=0``
+from the same routed database is the next check.
+
+Passed: lock, design, bench (16 of 16), coverage, mutants, gatesim (24 of
+24), size, equiv, rtl, structure, crossings, placement, macros, grid,
+power, ir, corners, parasitics, sdc, constrained, exceptions and rebuilt.
+The drop at the workload's power (56.0 mW) was 2.045% on VDD (14.3 mV at
+``clkbuf_leaf_43_clk_tap_net_south_3_regs``, 167.508, 9.450 um) and
+1.798% on VSS (12.6 mV at 167.022, 53.460 um) against 2.4%, so 2.56% and
+2.25% at 1.25 times the power against 3%. Clock slew was 56.8 ps. The
+design has 96,071 cells (88,564 at synthesis) with 13,725 um2 of cell
+area.
+
+7. Not run
+==========
+
+The IR ECO, its own sign-off, the IR report before and after it, and the
+hand-off views and the MBIST netlist simulation on the final database
+did not run on r10. ``make signoff`` was stopped after its own checks and
+run as ``make -k own-checks`` and ``make signoff-run`` side by side, to
+save 15 minutes, and the session's time ran out before the ECO, which
+routes every net again, could run.
