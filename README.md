@@ -9,67 +9,83 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-![Placed layout of run r09](doc/layout_placed.png)
+![Placed layout of run r10](doc/layout_placed.png)
 
-Placement of run r09's final database (`make signoff` on a clean checkout
-of commit d8657f9), drawn by `scripts/layout_png.py`: macros in dark grey,
-tracker cells red, RIT blue, hazard window and timing checker green,
-sequencer yellow, copy path purple, other logic teal.
+Placement of run r10's final database (`make signoff` on a clean checkout,
+section 1 of runs/r10_clean_checkout.rst), drawn by `scripts/layout_png.py`:
+macros in dark grey, tracker cells red, RIT blue, hazard window and timing
+checker green, sequencer yellow, copy path purple, other logic teal.
 
 ## Status
 
-The block is not signed off. The RTL was frozen at commit 26ec73a, and
-four changes have come after the freeze, each with its failing test and
-its row in doc/design_review.rst: an ACT whose tracker read a full write
-queue cancels is read again instead of lost; a register write held across
-a core reset is performed once; the unswap walker restarts its scan when
-a move carries a previous-epoch entry behind it; and the RIT places an
-entry through a chain of up to two moves (at least 4,016 swaps per epoch
-in the reference model, was 3,367). The power-virus workload reaches 999
-requests per 1,000 cycles (was 410).
+The block is not signed off, and release 1.0 has not been made. The RTL
+was frozen at commit 26ec73a, and four changes have come after the
+freeze, each with its failing test and its row in doc/design_review.rst:
+an ACT whose tracker read a full write queue cancels is read again
+instead of lost; a register write held across a core reset is performed
+once; the unswap walker restarts its scan when a move carries a
+previous-epoch entry behind it; and the RIT places an entry through a
+chain of up to two moves (at least 4,016 swaps per epoch in the reference
+model, was 3,367). The power-virus workload reaches 999 requests per
+1,000 cycles (was 410).
 
-The latest full run is r09, `make signoff` on a clean checkout of commit
-d8657f9, routed to convergence and finished with `ECO=0` after the repair
-stage after routing stopped in its router (runs/r09_clean_checkout.rst).
-Its sign-off run ended SIGNOFF FAIL: 20 groups passed, and ir, lvs and
-clocks failed only on their pending rows, written for r08, which no
-longer matched a miss and are removed. The figures below come from r09
-and its sign-off run (runs/signoff.csv) unless the table says otherwise.
+The latest full run is r10, `make signoff SIGNOFF_ARGS=--record` on a
+clean checkout of commit e3100d1 (runs/r10_clean_checkout.rst). Its
+repair after routing failed twice and was fixed each time, and the run
+was resumed from the stamps, so synthesis to detailed routing come from
+e3100d1 and the repair, the final database and the sign-off run from
+commit bb565b2, which changes none of the earlier stages' inputs. The
+sign-off run ended SIGNOFF FAIL: 21 groups passed,
+routing, drc, lvs and clocks failed, and slack, electrical and goals are
+open. The figures below come from r10 and its
+sign-off run (runs/signoff.csv) unless the table says otherwise. The IR
+ECO, its own sign-off and the hand-off views after it have not run on
+r10.
 
-Closed on r09: LVS (clean), static IR (VDD 1.991% and VSS 1.678% at the
-workload's power, 2.49% and 2.10% at 1.25 times against 3%), the clock
-slew limit, `clk_reg`'s tree, the bench (16 of 16), gate simulation (24 of
-24), coverage, mutants, equivalence, crossings, constraints, grid,
-placement, structure and power, and the project's floorplan, SLVT, scan
-chain, scan shift, reset and bump checks, each of which also rejects its
-bad inputs. The bump and scan shift checks passed only after fixes made
-on r09's database (runs/r09_clean_checkout.rst, section 5).
+Closed on r10: hold at every corner and mode, static IR (VDD 2.045% and
+VSS 1.798% at the workload's power, 2.56% and 2.25% at 1.25 times against
+3%), the clock slew limit, `clk_reg`'s tree, the bench (16 of 16), gate
+simulation (24 of 24), coverage, mutants, equivalence, crossings,
+constraints, grid, placement, structure and power, and the project's
+floorplan, SLVT, scan chain, scan shift, reset and bump checks, each of
+which also rejects its bad inputs.
 
 Open (each with its row in `signoff/pending`):
-- Routing: 10 router violations after 64 passes (r08: 2,617 after 3).
-  Four lie at the abutted table macros' top pins and six on the clock
-  root's double-width nets. DRC: 27 deck markers, all on the trunk rule's
-  double-width wires. The flow after r09 separates the stacked macros by
-  0.5 um and gives the trunk twice the spacing at the default width; not
-  yet through a run.
-- Timing: setup -0.4 ps at SS (1 endpoint), hold -2.5 ps at FF
-  (1 endpoint), data slew over 0.32 ns on 81 pins at SS, all without the
-  repair after routing. That stage repaired r09 but its router stopped
-  with signal 11 at 46.8 GB; it now routes in a process of its own, not
-  yet through a run.
-- Clock tree: `clk` reads 457.1/135.0 ps at SS, 364.9/111.3 at TT and
-  319.0/102.1 at FF against 350/80. Trial T10b (far SRAMs on their own
-  repeated taps, a two-stage trunk), now in the flow, reads 339.4 to
-  406.5 ps at SS at global route on r09's placement
+- Routing, DRC and LVS on the repair's wiring. The main detailed route
+  converged to no violations after pass 6 (r09: 10 after pass 64), and so
+  did the repair's router, which routes every net again. Yet sign-off's
+  router check finds 41,965 violations on the final database (27,443 of
+  them M2 minimum area), the deck 45,732 markers (42,187 of them V1
+  enclosure by M2), and 14 M2 shapes of the database are missing from the
+  GDS. These are the kinds that the router mends with patches, and the
+  cause has not been found. The main route has not been through sign-off.
+- Timing: setup -55.1 ps at SS (23 endpoints), data slew over 0.32 ns on
+  16 pins at SS, one output over its load limit, and the port skew of
+  `clk` 55.4 ps against 50. The repair after routing met setup on the
+  routed wires (+10.1 ps against its margin), but its router routed every
+  net again and undid it.
+- Clock tree: `clk` reads 505.2/164.1 ps at SS, 425.7/147.5 at TT and
+  384.4/142.3 at FF against 350/80 (r09: 457.1/135.0 at SS). The tree
+  builder moves the taps from the root to their groups, which leaves the
+  root's net across the die, and the east taps came 80 to 100 ps late.
+  Trial T13b, taps at their groups over repeated branches, reads 372.8 to
+  449.6 ps at SS at global route on r10's placement (skew 76.8 ps), in
+  the flow after r10 and not yet in a full run
   (runs/c01_clock_tree_trials.rst). The 240 um trunk from the southwest
-  pin and the tree builder's five levels below each tap set the figure.
-- The IR ECO (`make ir-eco`, signoff/sparrow_rrs_eco.toml) is written
-  and tried up to its incremental global route on a trial's routed
-  database (runs/e01_ir_eco_trial.rst); its router, fill and own sign-off
-  have not run. The views (`make views`) and March C- on the netlist
-  (`make mbist-netlist`) pass on r09's final database
-  (runs/r09_clean_checkout.rst, section 7), not yet on one after the ECO.
-  Release 1.0 has not been made.
+  pin and the 150 to 190 ps of the tree builder's levels below each tap
+  keep the insertion delay above 350 ps.
+- The repair after routing completes but cannot keep its gains. The
+  database keeps every net's global route guide and the router routes
+  each net that has one, so routing only the changed nets failed, and the
+  whole design is routed again, which moves setup back to where the
+  repair began.
+- The IR ECO (`make ir-eco`, signoff/sparrow_rrs_eco.toml) is written,
+  and its router now routes every net again for the same reason; it has
+  run only up to its incremental global route on a trial's database
+  (runs/e01_ir_eco_trial.rst). The views (`make views`) and March C- on
+  the netlist (`make mbist-netlist`) passed on r09's final database
+  (runs/r09_clean_checkout.rst, section 7), not yet on r10's or on one
+  after the ECO.
 
 Since r04 global routing derates M2 and M3 more than the upper layers
 (flow/tcl/grt_pre.tcl). On r06's tree this cut hold at FF before repair
@@ -78,23 +94,23 @@ from -218 to -79 ps and let repair at global route meet setup and hold
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS -0.4 ps (func and mbist), 1 endpoint, routed and extracted, no repair after routing; +13.6 ps at global route | `signoff` slack, r09 |
-| Register clock | 200 MHz | met | `signoff` slack, r09 |
-| Scan shift | 100 MHz | setup met; hold -2.5 ps at FF (1 endpoint) | `signoff` slack, r09 |
-| Hold at FF, 8 ps uncertainty | met | -2.5 ps (func, shift, mbist), 1 endpoint, `test_si[1]` | `signoff` slack, r09 |
-| Clock insertion and skew | 350 ps, 80 ps | `clk` 457.1/135.0 ps at SS, 364.9/111.3 at TT, 319.0/102.1 at FF; `clk_reg` 166.7/39.4 at SS | r09, `make clock-tree` |
-| Clock slew | 60 ps at TT | met | `signoff` clocks, r09 |
-| SLVT share of cells | at most 32% | 5.96% (5,548 of 93,144) | r09, `make check-vt` |
-| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 54.44% (37,523 um2 of cells and macros) | r09, `make check-floorplan` |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | r09, `make check-floorplan` |
-| Routing, DRC, LVS | clean | 10 router violations, 27 deck markers, LVS clean | `signoff` routing, drc, lvs, r09 |
-| Static IR drop at 1.25 times power-virus power | 3% per rail | 2.49% (VDD) and 2.10% (VSS), from 1.991% and 1.678% at the workload's power against 2.4% | `signoff` ir, r09 |
-| Power of the power-virus workload | | 55.8 mW (SRAM power is the specification's estimate) | `signoff` power, r09 |
-| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 999 | `signoff` bench, `+test=workload`, r09 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | WNS -55.1 ps (func and mbist), 23 endpoints, TNS -453.7 ps, routed and extracted after the repair | `signoff` slack, r10 |
+| Register clock | 200 MHz | met | `signoff` slack, r10 |
+| Scan shift | 100 MHz | setup +24.7 ps at SS, hold +0.8 ps at FF | `signoff` slack, r10 |
+| Hold at FF, 8 ps uncertainty | met | +0.8 ps (func, shift, mbist) | `signoff` slack, r10 |
+| Clock insertion and skew | 350 ps, 80 ps | `clk` 505.2/164.1 ps at SS, 425.7/147.5 at TT, 384.4/142.3 at FF; `clk_reg` 148.2/24.3 at SS | r10, `make clock-tree` |
+| Clock slew | 60 ps at TT | 56.8 ps | `signoff` clocks, r10 |
+| SLVT share of cells | at most 32% | 5.86% (5,631 of 96,071) | r10, `make check-vt` |
+| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 54.44% (37,523 um2 of cells and macros) | r10, `make check-floorplan` |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | r10, `make check-floorplan` |
+| Routing, DRC, LVS | clean | 41,965 violations in sign-off's router check and 45,732 deck markers on the repair's wiring (its router counted none), 14 M2 shapes missing from the GDS | `signoff` routing, drc, lvs, r10 |
+| Static IR drop at 1.25 times power-virus power | 3% per rail | 2.56% (VDD) and 2.25% (VSS), from 2.045% and 1.798% at the workload's power against 2.4% | `signoff` ir, r10 |
+| Power of the power-virus workload | | 56.0 mW (SRAM power is the specification's estimate) | `signoff` power, r10 |
+| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 999 | `signoff` bench, `+test=workload`, r10 |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 4,016 (median 4,054) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500 --policy move-chain` |
-| Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis (93,144 standard cells in the final database) | r09, `signoff` synth_cells and `make check-vt` |
-| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (survivors 2, 27, 91, 96; unit tests or proofs now cover all four outside sign-off's count) | `signoff`, r09; `make unit`, `make formal` |
+| Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis (96,071 standard cells in the final database) | r10, `signoff` synth_cells and `make check-vt` |
+| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (survivors 2, 27, 91, 96; unit tests or proofs now cover all four outside sign-off's count) | `signoff`, r10; `make unit`, `make formal` |
 
 Open items are listed with their figures in `signoff/pending`. Besides the
 back end, the main ones are the workload rate (999 of 1,000, because a few
