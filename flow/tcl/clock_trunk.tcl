@@ -242,9 +242,46 @@ foreach region $regions {
 # buffer near the group's centre, and post_cts.tcl delays the earlier taps
 # so that the arrivals meet. Taps at the root keep the root's own net short,
 # where one net to all the regions needed long-wire repair buffers.
+#
+# With TAP_BRANCH_SPACING set, each tap stands at its group's centre
+# instead, fed from the root over repeaters of the trunk cell spaced that
+# far apart on an L-shaped path. The tree builder otherwise moves the taps
+# towards their groups and leaves one net from the root across the die,
+# which its long-wire repair buffers (run r10).
 set tap_master [$db findMaster $::env(TAP_CELL)]
 set ::tap_nets {}
 set ::tap_buffers {}
+set ::branch_nets {}
+set branch_spacing [expr {[info exists ::env(TAP_BRANCH_SPACING)] ? $::env(TAP_BRANCH_SPACING) : 0}]
+
+proc place_branch {tap root_net region root_x root_y x y spacing} {
+    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set stages [expr {int(ceil($length / $spacing)) - 1}]
+    set parent $root_net
+    set master [[ord::get_db] findMaster $::env(TRUNK_CELL)]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / double($stages + 1)}]
+        set horizontal [expr {abs($x - $root_x)}]
+        if {$along <= $horizontal} {
+            set px [expr {$root_x + ($x > $root_x ? $along : -$along)}]
+            set py $root_y
+        } else {
+            set px $x
+            set py [expr {$root_y + ($y > $root_y ? 1 : -1) * ($along - $horizontal)}]
+        }
+        set repeater [odb::dbInst_create [ord::get_db_block] $master "clk_branch_${region}_$stage"]
+        set net [odb::dbNet_create [ord::get_db_block] "clk_branch_net_${region}_$stage"]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect $parent
+        [$repeater findITerm Y] connect $net
+        place_cell $repeater $px $py
+        lappend ::branch_nets $net
+        set parent $net
+    }
+    [$tap findITerm A] disconnect
+    [$tap findITerm A] connect $parent
+    place_cell $tap $x $y
+}
 foreach {region group} $groups {
     set tap [odb::dbInst_create $block $tap_master "clk_tap_$region"]
     set net [odb::dbNet_create $block "clk_tap_net_$region"]
@@ -256,10 +293,14 @@ foreach {region group} $groups {
         $iterm disconnect
         $iterm connect $net
     }
-    place_cell $tap $root_x $root_y
+    lassign [centroid $group] x y
+    if {$branch_spacing > 0} {
+        place_branch $tap $driver_net $region $root_x $root_y $x $y $branch_spacing
+    } else {
+        place_cell $tap $root_x $root_y
+    }
     lappend ::tap_nets $net
     lappend ::tap_buffers $tap
-    lassign [centroid $group] x y
     utl::info FLW 952 [format "clock_trunk: tap %-8s %5d loads around (%.1f, %.1f) um" $region [llength $group] $x $y]
 }
 utl::info FLW 953 [format "clock_trunk: %d trunk stages over %.0f um from the pin at (%.1f, %.1f) to the root at (%.1f, %.1f) um" \
@@ -276,7 +317,7 @@ utl::info FLW 953 [format "clock_trunk: %d trunk stages over %.0f um from the pi
 # on r09 its branches left six Rect Only markers, and the delay buffers
 # inserted on it took its rule along.
 create_ndr -name clk_trunk -spacing *2
-foreach net [lrange $::trunk_nets 0 end-1] {
+foreach net [concat [lrange $::trunk_nets 0 end-1] $::branch_nets] {
     assign_ndr -ndr clk_trunk -net [$net getName]
 }
 

@@ -65,8 +65,10 @@ set tap_distance [expr {$::env(MACRO_TAP_DISTANCE) * $dbu}]
 set repeater_spacing [expr {$::env(MACRO_TAP_SPACING) * $dbu}]
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL)]
 set repeater_master [[ord::get_db] findMaster $::env(MACRO_REPEATER_CELL)]
-set root_net [[[lindex $::tap_buffers 0] findITerm A] getNet]
-lassign [[lindex $::tap_buffers 0] getLocation] root_x root_y
+set root_net [lindex $::trunk_nets end]
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] root_x root_y }
+}
 set index 0
 foreach name $::macro_clock_pins {
     set pin [[$block findInst $name] findITerm clk]
