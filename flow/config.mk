@@ -148,14 +148,16 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/cts_pre.tcl
 
-# Trunk from the pin to the root, and a tap at the root for each floorplan
-# region, cut where longer than CLOCK_TAP_SPAN um (clock_trunk.tcl). Clock
-# gates are cloned to drive local groups directly. The choices come from
-# tree trials T0 to T8 (runs/c01_clock_tree_trials.rst).
+# Trunk from the pin to the root, and a tap for each floorplan region, cut
+# where longer than CLOCK_TAP_SPAN um, at its group's centre and fed from
+# the root over a repeater every TAP_BRANCH_SPACING um (clock_trunk.tcl).
+# Clock gates are cloned to drive local groups directly. The choices come
+# from tree trials T0 to T13 (runs/c01_clock_tree_trials.rst).
 export TRUNK_CELL             = BUFx24_ASAP7_75t_SL
 export TRUNK_SPACING          = 120
 export CLOCK_TAP_SPAN         = 90
 export TAP_CELL               = BUFx24_ASAP7_75t_SL
+export TAP_BRANCH_SPACING     = 80
 export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
 export CLOCK_GATE_SINKS       = 24
 export CLOCK_GATE_SPAN        = 30
