@@ -229,7 +229,11 @@ sign-off's router check and the deck find tens of thousands on its
 wiring. The kinds (minimum area on M2, V1 enclosure by M2, corner
 spacing) are those that the router mends with patches and end-of-line
 extensions, so its wiring seems to have reached the database without
-them. The cause has not been found. The main route before the repair also
+them. A DEF written from the main route's database holds 178,886 patch
+rectangles (RECT) in 2,199,402 wire segments, while the DEF that sign-off
+exported from the final database holds none in 296,499 segments. Why the
+repair's router, run from ``flow/tcl/eco_route.tcl`` on a database whose
+signal wires were removed, leaves its patches out has not been found. The main route before the repair also
 counted none and has not been through sign-off, so a run with ``ECO=0``
 from the same routed database is the next check.
 
