@@ -18,10 +18,13 @@ choice (section 4). Each time the flow was fixed, the checkout was brought
 forward to the fix and ``make signoff SIGNOFF_ARGS=--record`` was started
 again. The stamps, which hash each stage's inputs, reused synthesis to
 detailed routing, so only the repair and what follows it ran again. The
-stages up to routing therefore come from commit e3100d1 and the repair and
-everything after it from commit a7a3016, whose changes between the two
-touch only the repair stage, the bump check's bad inputs, unit benches
-and documents.
+stages up to routing therefore come from commit e3100d1, the repair and
+the final database from commit a7a3016, and the own checks and the
+sign-off run from commit bb565b2, which adds only pending rows and this
+record. The changes after e3100d1 touch only the repair stage, the bump
+check's bad inputs, unit benches, the pending list and documents. The own
+checks and the sign-off run were started by hand, side by side, instead
+of one after the other inside ``make signoff``.
 
 The stages took the following times.
 

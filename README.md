@@ -33,8 +33,9 @@ The latest full run is r10, `make signoff SIGNOFF_ARGS=--record` on a
 clean checkout of commit e3100d1 (runs/r10_clean_checkout.rst). Its
 repair after routing failed twice and was fixed each time, and the run
 was resumed from the stamps, so synthesis to detailed routing come from
-e3100d1 and the repair, the final database and the sign-off run from
-commit bb565b2, which changes none of the earlier stages' inputs. The
+e3100d1, the repair and the final database from commit a7a3016, and the
+sign-off run from commit bb565b2, none of which changes the earlier
+stages' inputs. The
 sign-off run ended SIGNOFF FAIL: 21 groups passed,
 routing, drc, lvs and clocks failed, and slack, electrical and goals are
 open. The figures below come from r10 and its
