@@ -125,12 +125,16 @@ given once the run reaches the stage that judges them.
 - ``r09_clean_checkout.rst``: ``make signoff`` on a clean checkout with
   the RTL changes after the freeze and the designed tree, routed to
   convergence, and the stop of the repair stage after routing.
-- ``signoff.csv``: the figures of r09's whole sign-off run (``--record``).
+- ``r10_clean_checkout.rst``: ``make signoff`` on a clean checkout with
+  the stacked macros apart and the trunk's spacing rule, routed clean at
+  pass 6, the three failures of the repair after routing and the sign-off
+  findings on its wiring.
+- ``signoff.csv``: the figures of r10's whole sign-off run (``--record``).
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.
 - ``b02_workload_full_rate.rst``: the workload timed at its slot-0 cycle
   around the engine's copy, from 410 to 999 requests per 1,000 cycles.
-- ``c01_clock_tree_trials.rst``: the designed clock tree's trials T0 to T9
+- ``c01_clock_tree_trials.rst``: the designed clock tree's trials T0 to T13
   at global route, T7 after one and three router passes at every corner,
   the placement density trials and the map of the router's markers
   (``c01_markers_pass0.png``, ``c01_markers_pass2.png``).
