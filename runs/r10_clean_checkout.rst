@@ -236,7 +236,9 @@ them. A DEF written from the main route's database holds 178,886 patch
 rectangles (RECT) in 2,199,402 wire segments, while the DEF that sign-off
 exported from the final database holds none in 296,499 segments. Why the
 repair's router, run from ``flow/tcl/eco_route.tcl`` on a database whose
-signal wires were removed, leaves its patches out has not been found. The main route before the repair also
+signal wires were removed, leaves its patches out has not been found.
+The database that this script writes after its route already holds none,
+so they are lost in that process, not in the final report or the GDS. The main route before the repair also
 counted none and has not been through sign-off, so a run with ``ECO=0``
 from the same routed database is the next check.
 
