@@ -261,3 +261,14 @@ did not run on r10. ``make signoff`` was stopped after its own checks and
 run as ``make -k own-checks`` and ``make signoff-run`` side by side, to
 save 15 minutes, and the session's time ran out before the ECO, which
 routes every net again, could run.
+
+8. The main route without the repair
+====================================
+
+After the sign-off run, the repair's databases were set aside and ``make
+gds ECO=0`` built a final database from the main route, whose GDS holds
+the router's 178,886 patch rectangles. ``signoff run --only routing,lvs``
+on it found one short, VSS to net ``_000956_`` on M4 at 212.031,
+18.912 um, in both groups (with one end-of-line keep-out at the same
+place), against 41,965 router-check violations and 14 missing shapes on
+the repair's wiring. The other groups were not run on this database.
