@@ -59,7 +59,9 @@ Open (each with its row in `signoff/pending`):
   them M2 minimum area), the deck 45,732 markers (42,187 of them V1
   enclosure by M2), and 14 M2 shapes of the database are missing from the
   GDS. These are the kinds that the router mends with patches, and the
-  cause has not been found. The main route has not been through sign-off.
+  cause has not been found. The main route's own final database (`make gds
+  ECO=0`) keeps them: sign-off's routing and LVS checks alone find one
+  VSS short on M4 there (runs/r10_clean_checkout.rst, section 8).
 - Timing: setup -55.1 ps at SS (23 endpoints), data slew over 0.32 ns on
   16 pins at SS, one output over its load limit, and the port skew of
   `clk` 55.4 ps against 50. The repair after routing met setup on the
