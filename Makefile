@@ -48,7 +48,9 @@ PLACE_INPUTS    = $(STAMPS)/gpl
 CTS_INPUTS      = $(STAMPS)/place flow/tcl/cts_pre.tcl flow/tcl/clock_trunk.tcl flow/tcl/post_cts.tcl
 GRT_INPUTS      = $(STAMPS)/cts flow/tcl/grt_pre.tcl
 ROUTE_INPUTS    = $(STAMPS)/grt
-ECO_INPUTS      = $(STAMPS)/route flow/tcl/eco.tcl flow/tcl/eco_route.tcl flow/tcl/grt_pre.tcl $(FLOW_SDC_FILES)
+ROUTE_FIX_FILES = flow/tcl/route_fix.tcl scripts/route_fix/patch_touches.py
+ECO_INPUTS      = $(STAMPS)/route flow/tcl/eco.tcl flow/tcl/eco_rcx.tcl flow/tcl/eco_route.tcl \
+                  flow/tcl/grt_pre.tcl $(ROUTE_FIX_FILES) $(FLOW_SDC_FILES)
 FINAL_INPUTS    = $(STAMPS)/eco flow/tcl/final_pre.tcl
 
 # Settings from the command line that change a result
@@ -63,7 +65,7 @@ ROUTE_END_ITER ?= 64
 route_SETTINGS  = ROUTE_END_ITER=$(ROUTE_END_ITER)
 
 # Post-route repair on extracted wires (ECO=0 skips it): slack margins in ps,
-# and the last pass of the router, which routes the whole design again
+# and the last pass of the router, which routes the repaired nets
 ECO                ?= 1
 ECO_SETUP_MARGIN   ?= 10
 ECO_HOLD_MARGIN    ?= 5
@@ -446,7 +448,7 @@ IR_ECO_DETAILED_ROUTE ?= 1
 IR_ECO_ROUTE_END_ITER ?= 64
 ir_eco_SETTINGS        = IR_ECO_START=$(IR_ECO_START) IR_BEFORE=$(IR_BEFORE) \
                          IR_ECO_DETAILED_ROUTE=$(IR_ECO_DETAILED_ROUTE) IR_ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER)
-IR_ECO_INPUTS          = $(IR_ECO_START) eco/ir_eco.tcl eco/ir_eco_settings.tcl eco/ir_before.py \
+IR_ECO_INPUTS          = $(IR_ECO_START) eco/ir_eco.tcl eco/ir_eco_settings.tcl eco/ir_before.py $(ROUTE_FIX_FILES) \
                          $(IR_BEFORE)/report.json $(IR_BEFORE)/ir/VDD.voltage.csv $(IR_BEFORE)/ir/VSS.voltage.csv
 ECO_SIGNOFF_CONFIG     = signoff/sparrow_rrs_eco.toml
 
@@ -516,11 +518,28 @@ clean:
 
 SIGNOFF_CONFIG = signoff/sparrow_rrs.toml
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow ci-early
+.PHONY: ci ci-signoff ci-early route-fix-test
+ci: ci-signoff ci-flow ci-early route-fix-test
 
 ci-signoff: macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci-early: gpl
 	signoff run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+# The search for router patches on supply shapes must find the run r10
+# case, pass a clear net and stop on an unparsed line
+PATCH_TOUCHES = python3 scripts/route_fix/patch_touches.py
+route-fix-test:
+	@mkdir -p $(BUILD)
+	@status=0; $(PATCH_TOUCHES) tests/cases/route_fix_nets.def tests/cases/route_fix_boxes.txt \
+	    --out $(BUILD)/route_fix_touches.txt || status=$$?; \
+	    test $$status -eq 1 || { echo "route_fix: touch not found"; exit 1; }
+	@grep -qx 'touch M4 211928 18888 212032 18912' $(BUILD)/route_fix_touches.txt || \
+	    { echo "route_fix: wrong net listed"; exit 1; }
+	@! grep -q '^clear ' $(BUILD)/route_fix_touches.txt || { echo "route_fix: clear net listed"; exit 1; }
+	@status=0; $(PATCH_TOUCHES) tests/cases/route_fix_nets.def tests/cases/route_fix_unparsed.txt \
+	    --out $(BUILD)/route_fix_unparsed.txt || status=$$?; \
+	    test $$status -eq 2 || { echo "route_fix: unparsed line passed"; exit 1; }
+	@echo "route-fix-test: passed"
+

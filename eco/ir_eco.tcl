@@ -574,21 +574,17 @@ if {$::env(IR_ECO_DETAILED_ROUTE) == 0} {
     exit
 }
 
-# The router takes every net that has a guide, and every net keeps its
-# guide from the main route, so it would route all of them again beside
-# their old wires (3.2 million violations in the first pass of the repair
-# after routing on run r10). Every signal net is routed again from its
-# guide instead, the cut nets from their new ones.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-}
-utl::info FLW 965 "ir_eco: wires of $cleared more nets removed, routed again from their guides"
+# Every other net keeps its wire, patches included, and the router routes
+# only the nets without one. On run r10 the repair after routing had
+# dropped every patch rectangle by extracting the design in the session
+# that wrote its database, and the router then routed all nets again
+# beside their old wires (3.2 million violations in its first pass).
+set route_args [list -output_drc $reports/6_0_ir_eco_drc.rpt \
+    -droute_end_iter $::env(IR_ECO_ROUTE_END_ITER) -verbose 1]
+detailed_route {*}$route_args
 
-detailed_route -output_drc $reports/6_0_ir_eco_drc.rpt \
-    -droute_end_iter $::env(IR_ECO_ROUTE_END_ITER) -verbose 1
+source $::env(FLOW_DIR)/tcl/route_fix.tcl
+route_fix $::env(RESULTS_DIR)/route_fix_ir_eco $route_args
 
 # ------------------------------------------------------------------------------
 # Fill and result

@@ -9,15 +9,19 @@ if {[info exists ::env(ECO)] && $::env(ECO) == 0} {
 }
 
 set block [ord::get_db_block]
-set spef  $::env(RESULTS_DIR)/5_4_eco.spef
+set spef  $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+# Extraction runs in a process of its own on the routed database (see
+# eco_rcx.tcl), since in this session it would drop the router's patch
+# rectangles from the wires that the repair keeps.
+set ::env(ECO_RCX_DB)   $::env(RESULTS_DIR)/5_route.odb
+set ::env(ECO_RCX_SPEF) $spef
+exec $::env(OPENROAD_EXE) -no_splash -threads $::env(NUM_CORES) -exit \
+    $::env(FLOW_DIR)/tcl/eco_rcx.tcl >@ stdout 2>@ stderr
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
@@ -135,5 +139,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 # The router runs in a process of its own (eco_route.tcl). Beside this
 # session's parasitics and timing data it took 46.8 GB on run r09 and
-# stopped with signal 11.
+# stopped with signal 11. Every other net keeps its wire, patches included,
+# and the router routes only the nets without one.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb

@@ -5,26 +5,26 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_route.sdc
 
-# The router takes every net that has a guide, and the database keeps the
-# global route's guides for all nets. Beside their old wires it routed every
-# net again over them (3.2 million violations in its first pass, 42 GB, run
-# r10). With the guides of unchanged nets cleared it found no violations but
-# grew to 36 GB within a fifth of the first pass. So every signal net is
-# routed again from its guides, as in the main route.
-set rerouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-}
-utl::info FLW 955 "eco_route: wires of $rerouted nets removed, routed again from their guides"
+# The repair's nets have no wires and the others keep theirs, patches
+# included, so the router routes the repair's nets and mends only what
+# they disturb. On run r10 the repair's session extracted the design
+# before it wrote the database, which dropped every patch rectangle. The
+# router then found minimum-area and spacing violations everywhere and
+# routed all nets again beside their old wires (3.2 million violations in
+# its first pass, 42 GB). Extraction now runs in a process of its own.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1]
+detailed_route {*}$route_args
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1
+source $::env(FLOW_DIR)/tcl/route_fix.tcl
+route_fix $::env(RESULTS_DIR)/route_fix_eco $route_args
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Written before extraction, which drops the patch rectangles
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 
 # ------------------------------------------------------------------------------
 # Result
@@ -47,5 +47,3 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
