@@ -272,3 +272,40 @@ on it found one short, VSS to net ``_000956_`` on M4 at 212.031,
 18.912 um, in both groups (with one end-of-line keep-out at the same
 place), against 41,965 router-check violations and 14 missing shapes on
 the repair's wiring. The other groups were not run on this database.
+
+9. Why the repair's wiring lost its patches
+===========================================
+
+The repair extracted the routed design in its own session (eco.tcl)
+before it wrote its database, and its router's script did the same after
+routing (eco_route.tcl). Extraction orders every net's wire again and
+drops the router's patch rectangles from it. On the flow's small test
+design (gcd, routed on this machine in 4 min) a routed database read
+back 566 RECT entries in DEF, and 59 after ``extract_parasitics`` in the
+same session, while routing every net again from its guides, or only the
+nets whose wires were removed, kept all of them. On run r10 this explains
+both the 3.2 million violations of the repair's first router attempt,
+which met the stripped wires of all nets, and the 27,443 M2 minimum-area
+violations and the missing shapes of sign-off's checks on the final
+database.
+
+The flow after run r10 (commit 2a3e4bc) extracts the design for the repair
+in a process of its own, writes the router's database before any
+extraction, and lets the repair's and the IR ECO's routers route only the
+nets whose wires the repair removed. The repair on r10's routed database
+with these scripts gave the same result as before (66 slew buffers, 23
+resized cells, 3 load splits, 2 hold buffers, 130 nets to route again).
+Its router, routing only those nets, ended pass 0 with 2,218 violations
+after 19 min 52 s at 35.3 GB and was stopped in pass 1 to give the memory
+to run r11's main route; whether it converges was not seen on r10.
+
+The VSS short of section 8 is a patch: net ``_000956_`` has two M4 patch
+rectangles west of its via at 212.121, 18.924 um, and the outer one
+(212.031 to 212.068, 18.912 to 18.936 um) shares a 1 nm edge with the M4
+landing (211.928 to 212.032, 18.888 to 18.912 um) of the VSS via stack
+from M2 to M5 under the M5 strap at 211.98 um. The router counted no
+violation there. scripts/route_fix/patch_touches.py, run on the final
+database's DEF and its supply boxes, lists this patch and no other of
+the 178,886. The flow now runs it after the repair's router and the IR
+ECO's router, and routes any net that it lists again beside an
+obstruction over the supply shape (flow/tcl/route_fix.tcl).
