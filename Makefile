@@ -49,7 +49,7 @@ CTS_INPUTS      = $(STAMPS)/place flow/tcl/cts_pre.tcl flow/tcl/clock_trunk.tcl 
 GRT_INPUTS      = $(STAMPS)/cts flow/tcl/grt_pre.tcl
 ROUTE_INPUTS    = $(STAMPS)/grt
 ROUTE_FIX_FILES = flow/tcl/route_fix.tcl scripts/route_fix/patch_touches.py
-ECO_INPUTS      = $(STAMPS)/route flow/tcl/eco.tcl flow/tcl/eco_rcx.tcl flow/tcl/eco_route.tcl \
+ECO_INPUTS      = $(STAMPS)/route flow/tcl/eco.tcl flow/tcl/eco_rcx.tcl flow/tcl/eco_route.tcl flow/tcl/eco_again.tcl \
                   flow/tcl/grt_pre.tcl $(ROUTE_FIX_FILES) $(FLOW_SDC_FILES)
 FINAL_INPUTS    = $(STAMPS)/eco flow/tcl/final_pre.tcl
 
@@ -70,8 +70,12 @@ ECO                ?= 1
 ECO_SETUP_MARGIN   ?= 10
 ECO_HOLD_MARGIN    ?= 5
 ECO_ROUTE_END_ITER ?= 64
+# Rounds of repair and routing; each round after the first repairs the
+# design as the round before routed it (flow/tcl/eco_again.tcl)
+ECO_ROUNDS         ?= 2
 eco_SETTINGS        = ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-                      ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER)
+                      ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_END_ITER=$(ECO_ROUTE_END_ITER) \
+                      ECO_ROUNDS=$(ECO_ROUNDS)
 
 # $(call stage,NAME,INPUTS,RESULT,COMMAND)
 define stage
@@ -118,7 +122,12 @@ eco: route
 	$(call stage,eco,$(ECO_INPUTS),$(ORFS_RESULTS)/6_1_fill.odb,$(ORFS) $(eco_SETTINGS) \
 	    POST_DENSITY_FILL_TCL=$(CURDIR)/flow/tcl/eco.tcl do-6_1_fill \
 	    $(if $(filter 0,$(ECO)),,&& $(ORFS) $(eco_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_route.tcl \
-	        RUN_LOG_NAME_STEM=6_1_eco_route))
+	        RUN_LOG_NAME_STEM=6_1_eco_route \
+	    $(foreach round,$(wordlist 2,$(ECO_ROUNDS),1 2 3 4 5 6 7 8 9),\
+	        && $(ORFS) $(eco_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_again.tcl \
+	            RUN_LOG_NAME_STEM=6_1_eco$(round) \
+	        && $(ORFS) $(eco_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_route.tcl \
+	            RUN_LOG_NAME_STEM=6_1_eco_route$(round))))
 
 final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(ORFS_RESULTS)/6_final.odb,$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report)

@@ -2,8 +2,10 @@
 # eco.tcl  Post-route repair on extracted wires
 # ------------------------------------------------------------------------------
 
-# Sourced after density fill, with 5_route.odb loaded; the database is then
-# written as 6_1_fill.odb for the final report. ECO=0 leaves it unchanged.
+# Sourced after density fill, with 5_route.odb loaded, and again by
+# eco_again.tcl on the repaired design's 6_1_fill.odb for each further
+# round (ECO_ROUNDS). Writes 5_4_eco_grt.odb for eco_route.tcl, which
+# writes 6_1_fill.odb. ECO=0 leaves the routed design unchanged.
 if {[info exists ::env(ECO)] && $::env(ECO) == 0} {
     return
 }
@@ -18,7 +20,10 @@ set spef  $::env(RESULTS_DIR)/5_4_eco_before.spef
 # Extraction runs in a process of its own on the routed database (see
 # eco_rcx.tcl), since in this session it would drop the router's patch
 # rectangles from the wires that the repair keeps.
-set ::env(ECO_RCX_DB)   $::env(RESULTS_DIR)/5_route.odb
+if {![info exists ::env(ECO_START_DB)]} {
+    set ::env(ECO_START_DB) $::env(RESULTS_DIR)/5_route.odb
+}
+set ::env(ECO_RCX_DB)   $::env(ECO_START_DB)
 set ::env(ECO_RCX_SPEF) $spef
 exec $::env(OPENROAD_EXE) -no_splash -threads $::env(NUM_CORES) -exit \
     $::env(FLOW_DIR)/tcl/eco_rcx.tcl >@ stdout 2>@ stderr
@@ -134,6 +139,9 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 951 "eco: [dict size $moved] cells new, resized or moved, $changed nets to route again"
+set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
+puts $stream $changed
+close $stream
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 

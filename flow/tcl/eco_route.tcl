@@ -14,10 +14,16 @@ load_design 5_4_eco_grt.odb 5_route.sdc
 # its first pass, 42 GB). Extraction now runs in a process of its own.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1]
-detailed_route {*}$route_args
-
-source $::env(FLOW_DIR)/tcl/route_fix.tcl
-route_fix $::env(RESULTS_DIR)/route_fix_eco $route_args
+set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
+set changed [string trim [read $stream]]
+close $stream
+if {$changed > 0} {
+    detailed_route {*}$route_args
+    source $::env(FLOW_DIR)/tcl/route_fix.tcl
+    route_fix $::env(RESULTS_DIR)/route_fix_eco $route_args
+} else {
+    utl::info FLW 956 "eco_route: the repair changed no net, nothing to route"
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,0 +1,14 @@
+# ------------------------------------------------------------------------------
+# eco_again.tcl  A further round of the post-route repair
+# ------------------------------------------------------------------------------
+
+# The repair meets its margins on the extracted wires, but the router's new
+# wires move the repaired paths again: on run r11 the first round met setup
+# at +10.6 ps and, once its 142 nets were routed, read setup -10.66 ps and
+# hold -8.75 ps. A further round repairs the design as routed by the round
+# before, from its 6_1_fill.odb, and eco_route.tcl routes its nets again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 5_route.sdc
+set ::env(ECO_START_DB) $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(FLOW_DIR)/tcl/eco.tcl
