@@ -107,6 +107,24 @@ given once the run reaches the stage that judges them.
      - 0
      - 10 router violations; 27 deck markers; lvs clean
      - 13,502 cells (sign-off ``cell_area_um2``) and 25,855 macros
+   * - r10
+     - e3100d1 (to routing), a7a3016 (repair, final), bb565b2 (sign-off run)
+     - GDS after the repair, whose router routed every net again; whole sign-off run, SIGNOFF FAIL
+     - -0.6 at global route; sign-off -55.1 / -55.1 on the repaired database
+     - sign-off -453.7 (func, 23 endpoints)
+     - sign-off +0.8 at FF
+     - 0
+     - router clean at pass 6; sign-off 41,965 router-check violations, 45,732 deck markers, 14 shapes missing from the GDS, all on the repair's wiring without patches
+     - 13,725 cells (sign-off ``cell_area_um2``) and 25,855 macros
+   * - r11
+     - 4196dbc (to routing), 2a3e4bc (repair round 1), 25acdcf (round 2, by hand), efc1bd5 (sign-off run)
+     - GDS after two repair rounds that route only their changed nets; whole sign-off run, SIGNOFF FAIL on a stale pending row and a missing bump file, with slack and electrical open
+     - +11.7 at global route; sign-off -2.3 / -2.3 on the repaired database
+     - sign-off -2.3 (func, 1 endpoint)
+     - sign-off +5.4 at FF
+     - 0
+     - router clean at pass 6 and after each repair round; sign-off routing, DRC and LVS clean
+     - 13,502 cells (sign-off ``cell_area_um2``) and 25,855 macros
 
 2. Records
 ==========
@@ -127,9 +145,13 @@ given once the run reaches the stage that judges them.
   convergence, and the stop of the repair stage after routing.
 - ``r10_clean_checkout.rst``: ``make signoff`` on a clean checkout with
   the stacked macros apart and the trunk's spacing rule, routed clean at
-  pass 6, the three failures of the repair after routing and the sign-off
-  findings on its wiring.
-- ``signoff.csv``: the figures of r10's whole sign-off run (``--record``).
+  pass 6, the three failures of the repair after routing, the sign-off
+  findings on its wiring and their cause (the repair's extraction dropped
+  the router's patches).
+- ``r11_clean_checkout.rst``: ``make signoff`` stages on a clean checkout
+  with tree T13b and the repair after routing that keeps the router's
+  patches, in two rounds; routing, DRC and LVS clean in sign-off.
+- ``signoff.csv``: the figures of r11's whole sign-off run (``--record``).
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.
 - ``b02_workload_full_rate.rst``: the workload timed at its slot-0 cycle

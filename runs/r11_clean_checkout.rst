@@ -56,6 +56,20 @@ The stages took the following times.
        passes 0 to 4, and the route fix
      - 34 min 20 s (router)
      - 36.4 GB
+   * - Repair after routing, round 2: extraction, repair, incremental
+       global route
+     - about 4 min
+     - under 5 GB
+   * - Repair after routing, round 2: router on the 11 changed nets,
+       passes 0 to 5, and the route fix
+     - 41 min 33 s (router)
+     - 37.4 GB
+   * - Final report and GDS (round 2)
+     - about 9 min
+     - 4.0 GB
+   * - Own checks and sign-off run, side by side
+     - 1 h 5 min (sign-off run)
+     - not recorded
 
 2. Tree and global routing
 ==========================
@@ -95,3 +109,90 @@ the route, setup at SS was -10.66 ps (TNS -12.84 ps), hold -8.75 ps, and
 Round 2 read the same figures before its repair, inserted 2 slew buffers
 in 22 nets, resized 2 cells for setup and added 2 hold buffers: 6 cells
 and 11 nets to route again.
+Its router ended with 240, 102, 99, 14, 14 and no violations after passes
+0 to 5 and kept 176,663 patch rectangles, and the route fix again found no
+patch on a supply shape. Read on the flow's extraction after the route,
+setup at SS was -2.30 ps (one endpoint), hold +5.36 ps, and the same 2
+pins were over the slew limit by up to 1.8 ps.
+
+5. Own checks
+=============
+
+``make -k own-checks`` on the final database passed the floorplan check
+(outline 289.980 x 241.650 um, ratio 1.2000, 54.44% starting utilization,
+13 macros placed as planned), SLVT 6.06% (5,631 of 92,981 cells), 17 scan
+chains of 14,257 flops within 0.11%, the scan shift through every chain
+(2,649 shifts), the reset simulation (10 of 10) and the bump check (15 of
+15 bumps of each net fed), and each of their bad-input targets rejected
+its cases. ``make clock-tree`` failed, as listed: ``clk`` reads the
+following insertion delay and skew at every register and SRAM clock pin,
+on extracted parasitics; ``clk_reg`` meets its limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk, r11 (T13b)
+     - clk, r10 (T10b)
+     - clk_reg, r11
+     - Limits
+   * - SS
+     - 446.0 / 133.1 ps
+     - 505.2 / 164.1 ps
+     - 148.6 / 25.2 ps
+     - 350 / 80 ps
+   * - TT
+     - 366.9 / 117.1 ps
+     - 425.7 / 147.5 ps
+     - 118.1 / 20.9 ps
+     - 350 / 80 ps
+   * - FF
+     - 326.1 / 110.0 ps
+     - 384.4 / 142.3 ps
+     - 103.0 / 19.0 ps
+     - 350 / 80 ps
+
+6. Sign-off
+===========
+
+``make signoff-run SIGNOFF_ARGS=--record`` ran from commit efc1bd5 and
+ended SIGNOFF FAIL with 23 groups passed, clocks and rebuilt failed, and
+slack, electrical and goals open (runs/signoff.csv holds its figures).
+
+- Routing (0 router-check violations, 0 shorts, 0 of 95,828 signal nets
+  open), DRC (258 rules run, 0 markers; 0 wires or cells differ between
+  the GDS and the database) and LVS (0 shorts, 0 of 95,830 nets open)
+  passed, against 41,965 router-check violations, 45,732 deck markers and
+  14 missing shapes on r10's repaired wiring.
+- Clocks: every item passed (port skew of ``clk`` 30.4 ps at SS, 28.8 ps
+  at TT and 28.0 ps at FF against 50 ps, r10 55.4 ps at SS; clock slew
+  57.3 ps at TT against 60 ps). The group failed only on its pending row,
+  written before the run from r10's figures, which found nothing to hold
+  open. The row was removed after the run.
+- Rebuilt: the run found no ``build/flow/bumps.toml``, which ``make
+  signoff`` writes through its ``bumps`` target and which this run,
+  started as ``make signoff-run``, did not. After ``make bumps``,
+  ``signoff run --only rebuilt --out build/signoff/rebuilt`` passed it.
+- Slack: setup -2.3 ps at SS in func and mbist on one endpoint
+  (u_tracker.prepare_take_write to u_tracker.update_below[40]); shift
+  setup +44.9 ps; hold +5.4 ps at FF in every mode.
+- Electrical: slew over 0.32 ns on _096656_/B (0.3218 ns) and _096686_/B
+  (0.3216 ns) at SS, and _097032_/Y 23.67 to 23.78 fF against 23.04 fF at
+  every corner.
+- IR passed: VDD 2.045% (14.3 mV at 167.508, 9.45 um) and VSS 1.805%
+  (12.6 mV at 113.724, 36.72 um) at the workload's 56.0 mW against 2.4%,
+  so 2.56% and 2.26% at 1.25 times the power against 3%.
+- Goals: 999 requests per 1,000 cycles against 1,000, as before.
+- Bench 16 of 16, gate simulation 24 of 24, coverage, mutants,
+  equivalence, crossings, constraints, grid, placement, structure, power,
+  corners, parasitics and macros passed.
+
+The final database holds 92,981 standard cells (sign-off cell area
+13,501.5 um2) and 985,386 um of wire with 1,089,761 vias.
+
+7. Not run
+==========
+
+The IR ECO, its sign-off run, the IR report and the hand-off views and
+MBIST netlist simulation after it (the rest of ``make signoff``) did not
+run on r11. A third round of the repair after routing was not run.
