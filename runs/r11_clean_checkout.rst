@@ -178,7 +178,13 @@ slack, electrical and goals open (runs/signoff.csv holds its figures).
   setup +44.9 ps; hold +5.4 ps at FF in every mode.
 - Electrical: slew over 0.32 ns on _096656_/B (0.3218 ns) and _096686_/B
   (0.3216 ns) at SS, and _097032_/Y 23.67 to 23.78 fF against 23.04 fF at
-  every corner.
+  every corner. All three are two-pin nets in the tracker about 48 um long
+  (x from 149 to 150 um out to 198 to 201 um): AND4x1 drivers of 25.4 and
+  26.8 fF into AOI21x1 inputs, and an AOI21x1, the largest AOI21 of the
+  library, driving 23.7 fF into the D pin of
+  u_tracker.data_forward_word[79] (OpenSTA on the final database with the
+  flow's SPEF, after the run). Neither round of the repair buffered them,
+  although the second listed 22 nets within its 10% margins.
 - IR passed: VDD 2.045% (14.3 mV at 167.508, 9.45 um) and VSS 1.805%
   (12.6 mV at 113.724, 36.72 um) at the workload's 56.0 mW against 2.4%,
   so 2.56% and 2.26% at 1.25 times the power against 3%.
