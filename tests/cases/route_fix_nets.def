@@ -1,7 +1,7 @@
 VERSION 5.8 ;
 # Cases for scripts/route_fix/patch_touches.py: the run r10 patch of net
 # _000956_ that shares a 1 nm edge with a VSS via landing on M4, and a net
-# whose patches stand clear of it. Written by hand for the test.
+# whose patches stand clear of it. A minimal case, not a flow output.
 DESIGN route_fix_case ;
 UNITS DISTANCE MICRONS 1000 ;
 NETS 2 ;
