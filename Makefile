@@ -465,8 +465,19 @@ IR_BEFORE             ?= build/signoff/full
 IR_ECO_DETAILED_ROUTE ?= 1
 IR_ECO_ROUTE_END_ITER ?= 64
 ir_eco_SETTINGS        = IR_ECO_START=$(IR_ECO_START) IR_BEFORE=$(IR_BEFORE) \
-                         IR_ECO_DETAILED_ROUTE=$(IR_ECO_DETAILED_ROUTE) IR_ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER)
+                         IR_ECO_DETAILED_ROUTE=$(IR_ECO_DETAILED_ROUTE) IR_ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER) \
+                         $(ir_eco_hold_SETTINGS)
+# The moved clock buffers change the clocks' arrival: on run r12 hold at FF
+# fell from +5.3 to -9.3 ps on 14 endpoints. A round of the post-route
+# repair then repairs hold alone on the extracted wires, if the ECO's
+# routed design misses, and names its cells ir_eco_hold_ for the ECO's
+# frozen table (flow/tcl/eco.tcl, ECO_REPAIR=hold).
+ir_eco_hold_SETTINGS   = ECO=1 ECO_REPAIR=hold ECO_NAME_PREFIX=ir_eco_hold_ \
+                         ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+                         ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER) \
+                         ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_ELECTRICAL_BUFFER=$(ECO_ELECTRICAL_BUFFER)
 IR_ECO_INPUTS          = $(IR_ECO_START) eco/ir_eco.tcl eco/ir_eco_settings.tcl eco/ir_before.py $(ROUTE_FIX_FILES) \
+                         flow/tcl/eco.tcl flow/tcl/eco_rcx.tcl flow/tcl/eco_route.tcl flow/tcl/eco_again.tcl \
                          $(IR_BEFORE)/report.json $(IR_BEFORE)/ir/VDD.voltage.csv $(IR_BEFORE)/ir/VSS.voltage.csv
 ECO_SIGNOFF_CONFIG     = signoff/sparrow_rrs_eco.toml
 
@@ -481,7 +492,12 @@ IR_ECO_RUN = ( mkdir -p $(IR_ECO_RESULTS) && \
     IR_ECO_DETAILED_ROUTE=$(IR_ECO_DETAILED_ROUTE) IR_ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER) \
         $(ORFS) FLOW_VARIANT=$(IR_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/ir_eco.tcl \
         RUN_LOG_NAME_STEM=6_0_ir_eco \
-    $(if $(filter 0,$(IR_ECO_DETAILED_ROUTE)),,&& $(ORFS) FLOW_VARIANT=$(IR_ECO_VARIANT) do-6_final.sdc do-6_report do-gds) )
+    $(if $(filter 0,$(IR_ECO_DETAILED_ROUTE)),,\
+        && $(ORFS) FLOW_VARIANT=$(IR_ECO_VARIANT) $(ir_eco_hold_SETTINGS) run \
+            RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_again.tcl RUN_LOG_NAME_STEM=6_0_ir_eco_hold \
+        && $(ORFS) FLOW_VARIANT=$(IR_ECO_VARIANT) $(ir_eco_hold_SETTINGS) run \
+            RUN_SCRIPT=$(CURDIR)/flow/tcl/eco_route.tcl RUN_LOG_NAME_STEM=6_0_ir_eco_hold_route \
+        && $(ORFS) FLOW_VARIANT=$(IR_ECO_VARIANT) do-6_final.sdc do-6_report do-gds) )
 
 .PHONY: ir-eco signoff-eco ir-report ir-compare-fails
 ir-eco:

@@ -21,14 +21,19 @@ gds   = "build/flow/results/asap7/sparrow_rrs/ir_eco/6_final.gds"
 # The ECO adds supply straps and vias on M7 to M9, which no kind below
 # covers, and routes the nets that they cut again. Only the tree's and the
 # trunk's buffers in the hot-spot windows move (eco/ir_eco_settings.tcl,
-# buffer_names). Fill is left out of the exceptions, because one that
-# matches no change fails; whether these kinds judge fill cells is not yet
-# seen (run record e01).
+# buffer_names). Their new arrival times can break hold, so a round of the
+# post-route repair then inserts hold buffers and delay cells alone, named
+# ir_eco_hold_ (flow/tcl/eco.tcl, ECO_REPAIR=hold). Each such buffer
+# changes its sink's connection, so the netlist is not kept; logic is, which
+# lets sizes and buffers differ but no function. On a copy of run r12's ECO
+# with 44 hold buffers, logic, placement and clock_tree passed and netlist
+# named the 44 sinks. Fill is left out of the exceptions: on run r12's ECO
+# the check passed with the fill of the windows removed and placed again.
 [frozen]
 start  = "build/flow/results/asap7/sparrow_rrs/ir_eco/6_0_start.odb"
-keep   = ["ports", "netlist", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+keep   = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["clkbuf_*", "clk_tap_*"]
-reason = "the IR ECO spreads crowded clock buffers at the hot spots"
+reason = "the IR ECO spreads crowded clock buffers at the hot spots and buffers the hold paths that their moves break"
 
 # ------------------------------------------------------------------------------
 # IR targets

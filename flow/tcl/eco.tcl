@@ -13,6 +13,15 @@ if {[info exists ::env(ECO)] && $::env(ECO) == 0} {
 set block [ord::get_db_block]
 set spef  $::env(RESULTS_DIR)/5_4_eco_before.spef
 
+# ECO_REPAIR=hold repairs hold alone, with buffers and delay cells whose
+# instances and nets are then named ECO_NAME_PREFIX and a number. The IR
+# ECO runs it after it has moved clock buffers, so that its sign-off's
+# frozen table can name the new cells; every other cell keeps its master.
+set repair_all [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) eq "all"}]
+if {!$repair_all && $::env(ECO_REPAIR) ne "hold"} {
+    utl::error FLW 987 "eco: ECO_REPAIR is '$::env(ECO_REPAIR)', not all or hold"
+}
+
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
@@ -123,92 +132,107 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+if {$repair_all} {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# repair_design judges a net by its own wire estimate, which is below the
-# extracted one on long nets: on run r11 both rounds found the 48 um two-pin
-# tracker nets within the slew and load margins and left them unbuffered,
-# and the sign-off run read 321.7 ps against 320 ps and 23.7 fF against
-# 23.04 fF. Each net still within ECO_ELECTRICAL_MARGIN percent of a limit
-# on its extracted wires gets a buffer beside its driver, which then drives
-# only the buffer's input.
-set buffered {}
-set unfixed {}
-set dbu [$block getDbUnitsPerMicron]
-# The nets are all found before the first buffer goes in, since a buffer
-# moves its driver onto a new net
-set nets {}
-foreach row [::eco_electrical_pins $::env(ECO_ELECTRICAL_MARGIN)] {
-    lassign $row check pin limit value
-    # The report prints names without the database's escapes, and they hold
-    # brackets and dollar signs, so the pin is found in the database rather
-    # than by an STA pattern
-    set slash [string last "/" $pin]
-    set inst_name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
+    # repair_design judges a net by its own wire estimate, which is below the
+    # extracted one on long nets: on run r11 both rounds found the 48 um two-pin
+    # tracker nets within the slew and load margins and left them unbuffered,
+    # and the sign-off run read 321.7 ps against 320 ps and 23.7 fF against
+    # 23.04 fF. Each net still within ECO_ELECTRICAL_MARGIN percent of a limit
+    # on its extracted wires gets a buffer beside its driver, which then drives
+    # only the buffer's input.
+    set buffered {}
+    set unfixed {}
+    set dbu [$block getDbUnitsPerMicron]
+    # The nets are all found before the first buffer goes in, since a buffer
+    # moves its driver onto a new net
+    set nets {}
+    foreach row [::eco_electrical_pins $::env(ECO_ELECTRICAL_MARGIN)] {
+        lassign $row check pin limit value
+        # The report prints names without the database's escapes, and they hold
+        # brackets and dollar signs, so the pin is found in the database rather
+        # than by an STA pattern
+        set slash [string last "/" $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $inst_name]]
+        }
+        set iterm "NULL"
+        if {$slash > 0 && $inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            lappend unfixed "$pin ($check [format %.2f $value], not an instance pin on a net)"
+            continue
+        }
+        set net [$iterm getNet]
+        set name [$net getName]
+        if {[dict exists $nets $name]} continue
+        set drivers {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { lappend drivers $term }
+        }
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
+            lappend unfixed "$pin ($check [format %.2f $value] on net $name)"
+            continue
+        }
+        # A second buffer behind the first gains nothing: the slew left is the
+        # wire's. On run r12 net16697 took a buffer in every round.
+        if {[string match "eco_electrical_buf_*" [[[lindex $drivers 0] getInst] getName]]} {
+            lappend unfixed "$pin ($check [format %.2f $value] on net $name, driven by an earlier round's buffer)"
+            continue
+        }
+        dict set nets $name [list [lindex $drivers 0] "$check [format %.2f $value] at $pin, limit [format %.2f $limit]"]
     }
-    set iterm "NULL"
-    if {$slash > 0 && $inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    dict for {name entry} $nets {
+        lassign $entry driver why
+        lassign [[$driver getInst] getLocation] x y
+        # Without -buffer_name and -net_name, insert_buffer of this OpenROAD
+        # stops with a segmentation fault while it names the new instance
+        set index [llength $buffered]
+        insert_buffer -buffer_cell $::env(ECO_ELECTRICAL_BUFFER) -net $name \
+            -buffer_name eco_electrical_buf_$index -net_name eco_electrical_net_$index \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        lappend buffered $name
+        utl::info FLW 980 "eco: buffered net $name for $why"
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        lappend unfixed "$pin ($check [format %.2f $value], not an instance pin on a net)"
-        continue
+    utl::info FLW 981 "eco: [llength $buffered] nets buffered for slew or load"
+    foreach pin $unfixed {
+        utl::warn FLW 982 "eco: no buffer for $pin"
     }
-    set net [$iterm getNet]
-    set name [$net getName]
-    if {[dict exists $nets $name]} continue
-    set drivers {}
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { lappend drivers $term }
+    # A later round repairs setup only by moves that keep every net's pins,
+    # so that the repair times every net on its extracted wires. A swap of
+    # input pins or a new buffer leaves its nets with no parasitics in this
+    # session (EST-0027), and on run r12 a pin swap on the path to
+    # u_tracker.update_below[40] read +18 to +20 ps in rounds 2 and 3 and
+    # -2.98 and -4.69 ps once its nets were routed.
+    set setup_moves {}
+    if {[info exists ::eco_again]} {
+        set setup_moves {-skip_pin_swap -skip_buffering -skip_gate_cloning}
     }
-    if {[llength $drivers] != 1 || [llength [$net getBTerms]] > 0 || [$net getSigType] eq "CLOCK"} {
-        lappend unfixed "$pin ($check [format %.2f $value] on net $name)"
-        continue
-    }
-    # A second buffer behind the first gains nothing: the slew left is the
-    # wire's. On run r12 net16697 took a buffer in every round.
-    if {[string match "eco_electrical_buf_*" [[[lindex $drivers 0] getInst] getName]]} {
-        lappend unfixed "$pin ($check [format %.2f $value] on net $name, driven by an earlier round's buffer)"
-        continue
-    }
-    dict set nets $name [list [lindex $drivers 0] "$check [format %.2f $value] at $pin, limit [format %.2f $limit]"]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+        -skip_buffer_removal {*}$setup_moves -verbose
 }
-dict for {name entry} $nets {
-    lassign $entry driver why
-    lassign [[$driver getInst] getLocation] x y
-    # Without -buffer_name and -net_name, insert_buffer of this OpenROAD
-    # stops with a segmentation fault while it names the new instance
-    set index [llength $buffered]
-    insert_buffer -buffer_cell $::env(ECO_ELECTRICAL_BUFFER) -net $name \
-        -buffer_name eco_electrical_buf_$index -net_name eco_electrical_net_$index \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    lappend buffered $name
-    utl::info FLW 980 "eco: buffered net $name for $why"
-}
-utl::info FLW 981 "eco: [llength $buffered] nets buffered for slew or load"
-foreach pin $unfixed {
-    utl::warn FLW 982 "eco: no buffer for $pin"
-}
-# A later round repairs setup only by moves that keep every net's pins, so
-# that the repair times every net on its extracted wires. A swap of input pins or a new buffer
-# leaves its nets with no parasitics in this session (EST-0027), and on run
-# r12 a pin swap on the path to u_tracker.update_below[40] read +18 to
-# +20 ps in rounds 2 and 3 and -2.98 and -4.69 ps once its nets were routed.
-set setup_moves {}
-if {[info exists ::eco_again]} {
-    set setup_moves {-skip_pin_swap -skip_buffering -skip_gate_cloning}
-}
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
-    -skip_buffer_removal {*}$setup_moves -verbose
 
 # HB delay cells are freed for hold only, as at the tree. On run r10 they
 # served the slew repair, and setup fell from -54.7 to -188.0 ps once
 # routed, since the new nets had only wire-load estimates in the repair.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# In a hold round no cell may change its master: the repair only inserts
+# (the check below stops the round if it did more)
+if {!$repair_all} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_insts $name]
+            && [lindex [dict get $::eco_insts $name] 0] ne [[$inst getMaster] getName]} {
+            utl::error FLW 988 "eco: the hold round changed the master of $name"
+        }
+    }
+}
 
 # A cell swapped to another threshold voltage keeps its layout and pins:
 # the kit draws each cell alike in every flavor, only the implant differs
@@ -284,6 +308,36 @@ foreach net [$block getNets] {
 }
 utl::info FLW 951 "eco: [dict size $moved] cells new, resized or moved, $changed nets to route again"
 
+# A round that only swapped cells to another flavor in place changes no
+# pin and no shape, yet in this session the swapped cells' nets lose their
+# wires (190 nets on run r12's round 3, which the router then took 32
+# minutes to route again). The swaps are then made again in a process of
+# its own on the round's start database, with no global router loaded,
+# where a copy of run r12's round 2 kept every wire, and that database goes
+# to eco_route.tcl with no net to route.
+if {[dict size $moved] == 0 && $changed == 0 && $swapped > 0} {
+    set swaps $::env(RESULTS_DIR)/5_4_eco_swaps.txt
+    set stream [open $swaps w]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[dict exists $::eco_insts $name] && [lindex [dict get $::eco_insts $name] 0] ne $master} {
+            puts $stream [list $name $master]
+        }
+    }
+    close $stream
+    set ::env(ECO_SWAP_DB)   $::env(ECO_START_DB)
+    set ::env(ECO_SWAP_LIST) $swaps
+    set ::env(ECO_SWAP_OUT)  $::env(RESULTS_DIR)/5_4_eco_grt.odb
+    exec $::env(OPENROAD_EXE) -no_splash -threads $::env(NUM_CORES) -exit \
+        $::env(FLOW_DIR)/tcl/eco_swap.tcl >@ stdout 2>@ stderr
+    set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
+    puts $stream 0
+    close $stream
+    utl::info FLW 991 "eco: $swapped flavor swaps alone, made on the start database with every wire kept"
+    return
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every net of two or more pins without a wire goes to the router: the new
@@ -302,6 +356,27 @@ utl::info FLW 986 "eco: $unrouted nets without wire go to the router"
 set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
 puts $stream $unrouted
 close $stream
+
+# A hold round's new cells and nets take names that its sign-off can list
+if {!$repair_all} {
+    set index 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $::eco_insts [$inst getName]]} continue
+        if {![$inst rename "$::env(ECO_NAME_PREFIX)$index"]} {
+            utl::error FLW 989 "eco: [$inst getName] cannot be named $::env(ECO_NAME_PREFIX)$index"
+        }
+        incr index
+    }
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $::eco_pins [$net getName]]} continue
+        if {![$net rename "$::env(ECO_NAME_PREFIX)net_$count"]} {
+            utl::error FLW 989 "eco: net [$net getName] cannot be named $::env(ECO_NAME_PREFIX)net_$count"
+        }
+        incr count
+    }
+    utl::info FLW 990 "eco: $index new cells and $count new nets named $::env(ECO_NAME_PREFIX)"
+}
 
 # The router runs in a process of its own (eco_route.tcl). Beside this
 # session's parasitics and timing data it took 46.8 GB on run r09 and
