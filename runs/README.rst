@@ -134,6 +134,17 @@ given once the run reaches the stage that judges them.
      - 0
      - router clean at pass 6 and after each repair round; sign-off routing, DRC and LVS clean
      - 13,505 cells (sign-off ``cell_area_um2``) and 25,855 macros
+   * - r13
+     - 0f830be (``make signoff`` from a fresh clone, nothing by hand)
+     - GDS after two repair rounds (the third found nothing to repair);
+       whole sign-off run, SIGNOFF OPEN with only the goal of 1,000
+       requests per 1,000 cycles open; IR ECO and hand-off after it
+     - +11.7 at global route (repeats r12); sign-off +20.16 / +20.16
+     - 0
+     - sign-off +4.92 at FF
+     - 0
+     - router clean at pass 6 and after each repair round; sign-off routing, DRC and LVS clean
+     - 13,505 cells (sign-off ``cell_area_um2``) and 25,855 macros
 
 2. Records
 ==========
@@ -164,7 +175,10 @@ given once the run reaches the stage that judges them.
   routing with buffers for nets near a limit and flavor swaps in later
   rounds, the lost wires of swapped cells and their routing; SIGNOFF OPEN
   with only the workload goal open.
-- ``signoff.csv``: the figures of r12's whole sign-off run (``--record``).
+- ``r13_release.rst``: ``make signoff`` from a fresh clone of the release
+  candidate, with the trials of the swap-only round without router and of
+  the IR ECO's hold round before it.
+- ``signoff.csv``: the figures of r13's whole sign-off run (``--record``).
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.
 - ``b02_workload_full_rate.rst``: the workload timed at its slot-0 cycle

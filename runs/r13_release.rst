@@ -93,3 +93,134 @@ run r13 shows it.
 ``.ci/run`` on a fresh clone of 0f830be with an empty HOME, at lower
 priority beside run r13's synthesis to global routing: passed in 25 min
 41 s (every step passed).
+
+5. Synthesis to detailed routing
+================================
+
+The stages to detailed routing repeat runs r11 and r12: the same 297, 31
+and 645 buffers at global routing and the same clock tree repair lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ends at, UTC)
+     - Time
+     - Peak memory
+   * - Synthesis (10:56:34)
+     - 3 min 28 s from the start at 10:53:06
+     - 0.6 GB
+   * - Floorplan, grid, global placement, resizing, detailed placement
+       (11:08:47)
+     - 12 min 13 s
+     - 2.0 GB
+   * - Clock tree with repair (11:15:39)
+     - 6 min 52 s
+     - 2.1 GB
+   * - Global routing with repair (11:37:39)
+     - 22 min
+     - 3.6 GB
+   * - Detailed routing and fill (12:49:08)
+     - 1 h 11 min 12 s (router)
+     - 37.9 GB
+
+6. Repair after routing
+=======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - Router
+     - After the router, extracted
+   * - 1 (from 5_route.odb; extracted before: setup -23.72 ps, hold
+       -1.84 ps)
+     - 74 buffers in 85 nets and 1 resize for 84 slew and 7 load misses;
+       33 nets buffered beside their drivers on their extracted slew or
+       load (one left: output633/Y, a port's net); 90 setup endpoints:
+       56 cells resized (6 up, 50 flavor swaps); 31 hold endpoints, 28
+       hold buffers; 143 cells new, resized or moved, 44 swapped in place;
+       393 nets without wire
+     - 33 min 16 s, 0 violations, 36.5 GB
+     - setup -8.11 ps, hold -2.82 ps
+   * - 2
+     - 4 buffers in 6 nets for 6 slew misses; 19 setup endpoints: 58 cells
+       resized (1 up, 57 flavor swaps); 2 hold endpoints, 2 hold buffers;
+       7 cells new, resized or moved, 56 swapped in place; 171 nets
+       without wire
+     - 30 min 47 s, 0 violations after the third optimization pass,
+       36.3 GB
+     - setup +20.16 ps, hold +4.92 ps
+   * - 3
+     - none: the routed design meets setup, hold, slew and load
+     - not run
+     - as round 2
+
+The final database and GDS were written at 14:23:39, 3 h 30 min 33 s after
+the start. Round 2's electrical step left two nets unbuffered, both within
+their limits: output633/Y drives a port (304.29 ps against 320 ps) and
+net16697 is driven by round 1's buffer (298.53 ps).
+
+7. Own checks and sign-off
+==========================
+
+``make signoff`` ran ``make -k own-checks signoff-run`` from 14:23:39, the
+own checks first and the sign-off run after them; the sign-off run ended
+at 15:38:58.
+
+Own checks on the final database: the floorplan check met all targets;
+SLVT 6.15% of cells (5,720 of 93,016) against 32%; bumps, scan chains
+(17 chains, 14,257 scan flops), scan shift (17 chains, 2,649 shifts) and
+reset X-propagation passed; each of these checks also failed on its bad
+inputs, as its ``-fails`` target requires. The clock-tree check failed
+(pending row clock_tree):
+
+::
+
+    FAIL clk at SS: insertion 445.5 ps (limit 350), skew 131.3 ps (limit 80), extracted parasitics
+    PASS clk_reg at SS: insertion 148.6 ps (limit 350), skew 25.2 ps (limit 80), extracted parasitics
+    FAIL clk at TT: insertion 366.4 ps (limit 350), skew 116.6 ps (limit 80), extracted parasitics
+    FAIL clk at FF: insertion 325.7 ps (limit 350), skew 109.5 ps (limit 80), extracted parasitics
+
+Sign-off (``signoff run signoff/sparrow_rrs.toml -j 6 --record``):
+
+::
+
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN sparrow_rrs (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record
+
+The one open item is the goal ``bench_requests_per_kcycle``, 999 against
+1,000, on its pending row. The lock check was not applicable in the run's
+clone, which has no locked limits beside it; ``signoff lock`` in the
+project's own checkout, whose signoff folder is that of 0f830be, read
+``LOCK PASS`` (0 of 1 locked files missing or changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r13
+   * - Setup (worst, SS)
+     - +20.16 ps (func and mbist); shift +66.3 ps
+   * - Hold (worst, FF)
+     - +4.92 ps (func, shift, mbist)
+   * - Slew, load
+     - 0 pins over; worst slew 304.3 ps (output633/Y, SS), worst load
+       19.33 fF (FF)
+   * - Clock
+     - latency 344.6 ps (SS), skew 67.4 ps, clock slew 57.3 ps at TT
+       (limit 60), port skew 30.1 ps (limit 50)
+   * - Routing, DRC, LVS
+     - 0 router-check violations; 0 DRC violations (258 rules, 70,726
+       stock markers); LVS 7 of 7
+   * - IR at the workload's power (56.0 mW)
+     - VDD 2.046% (14.3 mV at clkbuf_leaf_43_clk_tap_net_south_3_regs,
+       167.5, 9.5 um); VSS 1.805% (12.6 mV at clkbuf_regs_4_, 113.7,
+       36.7 um); at 1.25 times: 2.56% and 2.26%
+   * - Cells, area
+     - 88,564 at synthesis, 93,016 placed; cell area 13,505.4 um2;
+       utilisation 57.5%
+   * - Wire
+     - 984,672 um, 1,089,681 vias
+
+``runs/signoff.csv`` is now this run's (``--record``).

@@ -9,17 +9,17 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-![Placed layout of run r12](doc/layout_placed.png)
+![Placed layout of run r13](doc/layout_placed.png)
 
-Placement of run r12's final database (runs/r12_clean_checkout.rst),
-drawn by `scripts/layout_png.py`: macros in dark grey, tracker cells
-red, RIT blue, hazard window and timing checker green, sequencer yellow,
-copy path purple, other logic teal.
+Placement of run r13's final database before the IR ECO
+(runs/r13_release.rst), drawn by `scripts/layout_png.py`: macros in dark
+grey, tracker cells red, RIT blue, hazard window and timing checker green,
+sequencer yellow, copy path purple, other logic teal.
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The RTL
-was frozen at commit 26ec73a, and four changes have come after the
+The block is not signed off, and release 1.0 has not been named yet. The
+RTL was frozen at commit 26ec73a, and four changes have come after the
 freeze, each with its failing test and its row in doc/design_review.rst:
 an ACT whose tracker read a full write queue cancels is read again
 instead of lost; a register write held across a core reset is performed
@@ -29,78 +29,66 @@ chain of up to two moves (at least 4,016 swaps per epoch in the reference
 model, was 3,367). The power-virus workload reaches 999 requests per
 1,000 cycles (was 410).
 
-The latest sign-off run is run r12's (runs/r12_clean_checkout.rst):
-SIGNOFF OPEN, 27 groups passed, and the only open item is the goal of
-1,000 requests per 1,000 cycles (999, on its pending row). Setup, hold,
-slew and load, routing, DRC, LVS, IR and every other group pass on r12's
-final database. It is not signed off: the goal stays open, the project's
-clock-tree check misses, and the IR ECO has run on r12 only to its final
-database, without its own sign-off or the hand-off after it.
+Run r13 (runs/r13_release.rst) is `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` from a fresh clone of commit 0f830be, the candidate
+for release 1.0, with an empty build folder and nothing run by hand. Its
+closed design's part has ended: synthesis to the GDS in 3 h 31 min, the
+repair after routing in two rounds (the third found nothing to repair),
+and the sign-off run **SIGNOFF OPEN, 27 groups passed, open: goals only**
+(the goal of 1,000 requests per 1,000 cycles, 999, on its pending row).
+Setup, hold, slew and load, routing, DRC, LVS, IR and every other group
+pass. The IR ECO, its own sign-off, the IR report and the hand-off (views
+and March C- on the netlist) run after it in the same `make signoff`;
+their results are not in yet. The figures below come from r13 and its
+sign-off run (runs/signoff.csv) unless the table says otherwise.
 
-How r12 was run: a clean checkout of commit a5de4b2 to detailed routing
-(r11 repeated exactly); the repair after routing's rounds 1 and 2 from
-commit bbb3908 under `make signoff`; round 3, by threshold-voltage swaps
-with every net left without a wire routed again, from commit b3e80fc by
-hand with the flow's commands, after a first try of it had skipped the
-router and left 190 nets open; then the final database, the GDS, `make
-bumps`, `make own-checks` and `make signoff-run SIGNOFF_ARGS=--record`
-from b3e80fc. No `make signoff` from a clean checkout of one commit has
-run with this repair, so release 1.0 has not been made. The figures below
-come from r12 and its sign-off run (runs/signoff.csv) unless the table
-says otherwise.
-
-Closed on r12: setup and hold at every corner and mode, slew, load and
+Closed on r13: setup and hold at every corner and mode, slew, load and
 fanout, routing (sign-off's router check), DRC, LVS, static IR, the port
 skew of both clocks, the clock slew limit, `clk_reg`'s tree, the bench (16
 of 16), gate simulation, coverage, mutants, equivalence, crossings,
 constraints, grid, placement, structure and power, and the project's
 floorplan, SLVT, scan chain, scan shift, reset and bump checks, each of
-which also rejects its bad inputs.
+which also rejects its bad inputs. The lock check is not applicable in
+the run's clone; `signoff lock` in the project's checkout passes.
 
 Open (each with its row in `signoff/pending`):
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000 (runs/b02_workload_full_rate.rst).
-- Clock tree: `clk` reads 445.7/132.8 ps at SS, 366.6/116.9 at TT and
-  325.9/109.8 at FF against 350/80 (`make clock-tree`, r12), with tree
+- Clock tree: `clk` reads 445.5/131.3 ps at SS, 366.4/116.6 at TT and
+  325.7/109.5 at FF against 350/80 (`make clock-tree`, r13), with tree
   T13b. The 240 um trunk from the southwest pin and the 150 to 190 ps of
   the tree builder's levels below each tap keep the insertion delay above
   350 ps.
-- The repair after routing closed r12 in three rounds, the last run by
-  hand; its later rounds route the swapped cells' nets again, since the
-  end of the incremental global route removes their wires.
-- The IR ECO (`make ir-eco`, signoff/sparrow_rrs_eco.toml) ran through
-  its router to a final database and GDS on r12's final database (159
-  nets routed to 0 violations; runs/r12_clean_checkout.rst, section 7);
-  VSS needed six windows and the limit is now eight. A run of its
-  configuration limited to ir and slack read the worst drop at the
-  workload's power down from 2.045% to 1.572% (VDD) and from 1.805% to
-  1.538% (VSS), but hold -9.3 ps at FF on 14 endpoints: the moved clock
-  buffers change the clocks' arrival, and the ECO repairs no hold after
-  the move. Its whole sign-off run has not been made. The views (`make
-  views`) and March C- on the netlist (`make mbist-netlist`) pass on r11's
-  final database (section 8 of runs/r11_clean_checkout.rst), not yet on
-  one after the ECO.
+- The IR ECO and its sign-off (signoff/sparrow_rrs_eco.toml) on r13 are
+  running. On r12's final database the ECO lowered the worst drop at the
+  workload's power from 2.045% to 1.572% (VDD) and from 1.805% to 1.538%
+  (VSS), but its moved clock buffers left hold at -9.3 ps on 14
+  endpoints. `make ir-eco` now ends with a round of the repair after
+  routing that inserts hold buffers alone (44 on a copy of r12's ECO, by
+  estimate; its routed result is first seen on r13). The views and March
+  C- on the netlist have passed on r11's final database, not yet on one
+  after the ECO.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met: WNS +20.2 ps (func and mbist), routed and extracted after three rounds of the repair | `signoff` slack, r12 |
-| Register clock | 200 MHz | met | `signoff` slack, r12 |
-| Scan shift | 100 MHz | setup +65.8 ps at SS, hold +5.3 ps at FF | `signoff` slack, r12 |
-| Hold at FF, 8 ps uncertainty | met | +5.3 ps (func, shift, mbist) | `signoff` slack, r12 |
-| Slew, load and fanout | within the library's limits | met at every corner and mode | `signoff` electrical, r12 |
-| Clock insertion and skew | 350 ps, 80 ps | `clk` 445.7/132.8 ps at SS, 366.6/116.9 at TT, 325.9/109.8 at FF; `clk_reg` 148.6/25.2 at SS | r12, `make clock-tree` |
-| Clock slew | 60 ps at TT | 57.3 ps | `signoff` clocks, r12 |
-| SLVT share of cells | at most 32% | 6.16% (5,733 of 93,017) | r12, `make check-vt` |
-| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 54.44% (37,523 um2 of cells and macros) | r12, `make check-floorplan` |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | r12, `make check-floorplan` and `signoff` routing |
-| Routing, DRC, LVS | clean | clean: 0 router-check violations, 0 DRC violations, LVS 7 of 7 | `signoff` routing, drc, lvs, r12 |
-| Static IR drop at 1.25 times power-virus power | 3% per rail | 2.56% (VDD) and 2.26% (VSS), from 2.045% and 1.805% at the workload's power against 2.4%, before the IR ECO | `signoff` ir, r12 |
-| Power of the power-virus workload | | 56.0 mW (SRAM power is the specification's estimate) | `signoff` power, r12 |
-| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 999 | `signoff` bench, `+test=workload`, r12 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met: WNS +20.16 ps (func and mbist), routed and extracted after two rounds of the repair | `signoff` slack, r13 |
+| Register clock | 200 MHz | met | `signoff` slack, r13 |
+| Scan shift | 100 MHz | setup +66.3 ps at SS, hold +4.9 ps at FF | `signoff` slack, r13 |
+| Hold at FF, 8 ps uncertainty | met | +4.92 ps (func, shift, mbist) | `signoff` slack, r13 |
+| Slew, load and fanout | within the library's limits | met at every corner and mode | `signoff` electrical, r13 |
+| Clock insertion and skew | 350 ps, 80 ps | `clk` 445.5/131.3 ps at SS, 366.4/116.6 at TT, 325.7/109.5 at FF; `clk_reg` 148.6/25.2 at SS | r13, `make clock-tree` |
+| Clock slew | 60 ps at TT | 57.3 ps | `signoff` clocks, r13 |
+| SLVT share of cells | at most 32% | 6.15% (5,720 of 93,016) | r13, `make check-vt` |
+| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 54.44% (37,523 um2 of cells and macros) | r13, `make check-floorplan` |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | r13, `make check-floorplan` and `signoff` routing |
+| Routing, DRC, LVS | clean | clean: 0 router-check violations, 0 DRC violations, LVS 7 of 7 | `signoff` routing, drc, lvs, r13 |
+| Static IR drop at 1.25 times power-virus power | 3% per rail | 2.56% (VDD) and 2.26% (VSS), from 2.046% and 1.805% at the workload's power against 2.4%, before the IR ECO | `signoff` ir, r13 |
+| Power of the power-virus workload | | 56.0 mW (SRAM power is the specification's estimate) | `signoff` power, r13 |
+| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 999 | `signoff` bench, `+test=workload`, r13 |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 4,016 (median 4,054) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500 --policy move-chain` |
-| Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis (93,017 standard cells in the final database) | r12, `signoff` synth_cells and `make check-vt` |
-| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (survivors 2, 27, 91, 96; unit tests or proofs now cover all four outside sign-off's count) | `signoff`, r12; `make unit`, `make formal` |
+| Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis (93,016 standard cells in the final database) | r13, `signoff` synth_cells and `make check-vt` |
+| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (survivors 2, 27, 91, 96; unit tests or proofs now cover all four outside sign-off's count) | `signoff`, r13; `make unit`, `make formal` |
 
 Open items are listed with their figures in `signoff/pending`. Besides the
 back end, the main ones are the workload rate (999 of 1,000, because a few
@@ -123,7 +111,7 @@ formal` and, for the protocol models, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 22 min 3 s for a fresh clone of commit 2605f7d with an empty HOME, at a lower priority beside run r12's repair, ending '8 passed, 0 failed' (26 min 5 s for commit 3a87d40) (45 min 12 s when run one after the other, on an earlier commit) |
+| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 25 min 41 s for a fresh clone of commit 0f830be with an empty HOME, at a lower priority beside run r13's synthesis to global routing, ending '8 passed, 0 failed' (22 min 3 s for commit 2605f7d) (45 min 12 s when run one after the other, on an earlier commit) |
 | `make sim` | builds the testbench with Verilator and runs all twelve runs |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window, sequencer, timing checker, epoch control, input buffer, bank table, hash, copy buffer, tracker and RIT, the directed tracker retry and register write tests, and the threshold-to-claim bench |
 | `make claim-time` | the longest time from a row's threshold to its claim against the specification's bound, and its failing cases (also in `make unit`, about 2 minutes) |
