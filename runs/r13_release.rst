@@ -224,3 +224,7 @@ project's own checkout, whose signoff folder is that of 0f830be, read
      - 984,672 um, 1,089,681 vias
 
 ``runs/signoff.csv`` is now this run's (``--record``).
+
+The pending row ``repair_after_route`` is withdrawn after this run: the
+repair after routing ran whole in ``make signoff`` from a clean checkout of
+one commit and met setup, hold, slew and load in two rounds.
