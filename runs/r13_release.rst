@@ -228,3 +228,45 @@ project's own checkout, whose signoff folder is that of 0f830be, read
 The pending row ``repair_after_route`` is withdrawn after this run: the
 repair after routing ran whole in ``make signoff`` from a clean checkout of
 one commit and met setup, hold, slew and load in two rounds.
+
+8. IR ECO
+=========
+
+``make ir-eco`` (inside ``make signoff``) started at 15:39 from the final
+database and the sign-off run's drop maps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Windows (``ir_eco_windows.rpt``)
+     - VDD: 3 windows, worst 14.32 mV (2.046%) at
+       clkbuf_leaf_43_clk_tap_net_south_3_regs, hot from 13.17 mV; VSS: 6
+       windows, worst 12.63 mV (1.805%) at clkbuf_regs_4_, hot from
+       11.62 mV
+   * - Straps and vias
+     - 35 M7 straps, 8 M8 rows, 10 M9 columns; 245 V6, 94 V7 and 68 V8
+       arrays
+   * - Cut nets and clock buffers
+     - 73 signal nets cut by the new M7 straps; 89 of 179 clock buffers
+       in the windows pushed apart, 74 moved once legalized; 161 nets to
+       route again
+   * - Router
+     - 41 min 11 s, 0 violations, up to 40.8 GB; the route fix found no
+       patch on a supply shape; ended 16:22:25
+   * - Hold round (``ECO_REPAIR=hold``), extracted before it
+     - setup +1.77 ps, hold -9.35 ps (TNS -71.91 ps); 49 endpoints, 48
+       hold buffers; 48 cells and 48 nets named ``ir_eco_hold_``; 96 nets
+       without wire; ended 16:25:32
+   * - Router of the hold round
+     - 33 min 28 s, up to 36.9 GB; ended 17:05:51
+   * - After it, extracted (the flow's report, all corners)
+     - setup +1.30 ps, hold +4.75 ps
+   * - Final database, reports and GDS
+     - 17:10:47
+
+The moved clock buffers took 18.4 ps from setup (+20.16 to +1.77 ps) and
+14.3 ps from hold (+4.92 to -9.35 ps) before the hold round; the hold
+round's 48 buffers and their routes took 0.47 ps more from setup. The
+ECO's own sign-off run started at once.
