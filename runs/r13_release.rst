@@ -270,3 +270,31 @@ The moved clock buffers took 18.4 ps from setup (+20.16 to +1.77 ps) and
 14.3 ps from hold (+4.92 to -9.35 ps) before the hold round; the hold
 round's 48 buffers and their routes took 0.47 ps more from setup. The
 ECO's own sign-off run started at once.
+
+9. The ECO's sign-off
+=====================
+
+``signoff run signoff/sparrow_rrs_eco.toml -j 6 --record`` ended at 18:12:
+
+::
+
+    FAIL  goals        4 of 5 items passed, 0 s
+    SIGNOFF FAIL sparrow_rrs_eco (not signed off): 28 passed; failed: goals; not applicable: lock, antenna, levels, faults, record
+
+Every group but goals passed, frozen (8 of 8), slack (60 of 60: setup
++1.30 ps, hold +4.75 ps), lvs, drc, routing and ir among them. The IR
+goals passed: ``ir_gain_pct`` 0.598 (at least 0.10) and
+``ir_drop_125_pct`` 1.959% (at most 2.90). Worst drop at the workload's
+power (56.06 mW): VDD 1.567% (11.0 mV at clk_branch_south_1_0, 157.2,
+92.1 um), from 2.046%; VSS 1.538% (10.8 mV at clkbuf_macro_9, 133.7,
+240.3 um), from 1.805%.
+
+The failed goal is ``bench_requests_per_kcycle`` (999 against 1,000). Its
+pending row is named for the level ``sparrow_rrs``, and this run's
+configuration is named ``sparrow_rrs_eco``, so the row does not reach it
+and the miss reads FAIL instead of OPEN. This is a fault of the project's
+configuration, not of the design, and is open. The run's ``--record`` also
+wrote its own figures over the closed design's in ``runs/signoff.csv`` in
+the run's clone; the committed file holds the closed design's (section 7).
+The IR report and the hand-off views and MBIST simulation were still
+running when the session ended.
