@@ -59,15 +59,15 @@ Open (each with its row in `signoff/pending`):
   T13b. The 240 um trunk from the southwest pin and the 150 to 190 ps of
   the tree builder's levels below each tap keep the insertion delay above
   350 ps.
-- The IR ECO and its sign-off (signoff/sparrow_rrs_eco.toml) on r13 are
-  running. On r12's final database the ECO lowered the worst drop at the
-  workload's power from 2.045% to 1.572% (VDD) and from 1.805% to 1.538%
-  (VSS), but its moved clock buffers left hold at -9.3 ps on 14
-  endpoints. `make ir-eco` now ends with a round of the repair after
-  routing that inserts hold buffers alone (44 on a copy of r12's ECO, by
-  estimate; its routed result is first seen on r13). The views and March
-  C- on the netlist have passed on r11's final database, not yet on one
-  after the ECO.
+- The IR ECO on r13 (runs/r13_release.rst, sections 8 and 9) lowered the
+  worst drop at the workload's power from 2.046% to 1.567% (VDD) and from
+  1.805% to 1.538% (VSS); its hold round added 48 hold buffers after the
+  74 moved clock buffers, and setup (+1.30 ps) and hold (+4.75 ps) are met.
+  Its sign-off run read SIGNOFF FAIL, 28 passed, failed: goals: the only
+  miss is the workload goal (999), whose pending row names the level
+  `sparrow_rrs` and so does not reach the ECO's configuration
+  (`sparrow_rrs_eco`). The IR report, the views and March C- on the
+  post-ECO netlist had not finished when the session ended.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
