@@ -476,9 +476,12 @@ ir_eco_hold_SETTINGS   = ECO=1 ECO_REPAIR=hold ECO_NAME_PREFIX=ir_eco_hold_ \
                          ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
                          ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER) \
                          ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) ECO_ELECTRICAL_BUFFER=$(ECO_ELECTRICAL_BUFFER)
+# The closed design's report.json is not an input: it holds the run's dates
+# and times, so a repeated sign-off would redo the ECO. Its drop figures go
+# to ir_before.toml for the ECO's sign-off, written after the stage.
 IR_ECO_INPUTS          = $(IR_ECO_START) eco/ir_eco.tcl eco/ir_eco_settings.tcl eco/ir_before.py $(ROUTE_FIX_FILES) \
                          flow/tcl/eco.tcl flow/tcl/eco_rcx.tcl flow/tcl/eco_route.tcl flow/tcl/eco_again.tcl \
-                         $(IR_BEFORE)/report.json $(IR_BEFORE)/ir/VDD.voltage.csv $(IR_BEFORE)/ir/VSS.voltage.csv
+                         $(IR_BEFORE)/ir/VDD.voltage.csv $(IR_BEFORE)/ir/VSS.voltage.csv
 ECO_SIGNOFF_CONFIG     = signoff/sparrow_rrs_eco.toml
 
 # A subshell, so that a failed step fails the stage before its stamp is
@@ -487,7 +490,6 @@ IR_ECO_RUN = ( mkdir -p $(IR_ECO_RESULTS) && \
     cp $(IR_ECO_START) $(IR_ECO_RESULTS)/6_0_start.odb && \
     cp $(IR_ECO_SDC) $(IR_ECO_RESULTS)/5_route.sdc && \
     cp $(IR_ECO_SDC) $(IR_ECO_RESULTS)/6_1_fill.sdc && \
-    python3 eco/ir_before.py $(IR_BEFORE)/report.json $(IR_ECO_RESULTS)/ir_before.toml && \
     IR_ECO_DB=$(CURDIR)/$(IR_ECO_RESULTS)/6_0_start.odb IR_ECO_MAPS=$(CURDIR)/$(IR_BEFORE)/ir \
     IR_ECO_DETAILED_ROUTE=$(IR_ECO_DETAILED_ROUTE) IR_ECO_ROUTE_END_ITER=$(IR_ECO_ROUTE_END_ITER) \
         $(ORFS) FLOW_VARIANT=$(IR_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/eco/ir_eco.tcl \
@@ -505,6 +507,7 @@ ir-eco:
 	    [ -f $$file ] || { echo "ir-eco: $$file is missing; the closed design's sign-off (make signoff-run) writes it"; exit 1; }; \
 	done
 	$(call stage,ir_eco,$(IR_ECO_INPUTS),$(IR_ECO_RESULTS)/6_final.gds,$(IR_ECO_RUN))
+	python3 eco/ir_before.py $(IR_BEFORE)/report.json $(IR_ECO_RESULTS)/ir_before.toml
 
 signoff-eco: ir-eco macro-lib
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 6 $(SIGNOFF_ARGS) --out build/signoff/eco
