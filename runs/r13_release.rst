@@ -293,8 +293,30 @@ The failed goal is ``bench_requests_per_kcycle`` (999 against 1,000). Its
 pending row is named for the level ``sparrow_rrs``, and this run's
 configuration is named ``sparrow_rrs_eco``, so the row does not reach it
 and the miss reads FAIL instead of OPEN. This is a fault of the project's
-configuration, not of the design, and is open. The run's ``--record`` also
-wrote its own figures over the closed design's in ``runs/signoff.csv`` in
-the run's clone; the committed file holds the closed design's (section 7).
-The IR report and the hand-off views and MBIST simulation were still
-running when the session ended.
+configuration, not of the design; commit 820a83c widens the row to
+``sparrow_rrs*`` (run r14). The run's ``--record`` added this
+configuration's figures to ``runs/signoff.csv`` under the name
+``sparrow_rrs_eco``, beside the closed design's rows, which it kept;
+commit 820a83c commits both.
+
+10. IR report and hand-off
+==========================
+
+``make ir-report`` drew the drop maps and wrote the before-and-after table
+(``scripts/ir_compare.py``), and ``make ir-compare-fails`` saw the
+comparison fail on a bad input (a VDD gain of 0.000 points):
+
+::
+
+    Rail  Run     Drop (% / mV)     At 1.25x (%)   Place
+    VDD   Before   2.046 /   14.3          2.557  clkbuf_leaf_43_clk_tap_net_south_3_regs (167.5, 9.4) um
+    VDD   After    1.567 /   11.0          1.959  clk_branch_south_1_0 (157.2, 92.1) um
+    VSS   Before   1.805 /   12.6          2.256  clkbuf_regs_4_ (113.7, 36.7) um
+    VSS   After    1.538 /   10.8          1.922  clkbuf_macro_9 (133.7, 240.3) um
+    PASS both rails meet the gain and the bound of signoff/sparrow_rrs_eco.toml
+
+``make handoff`` then wrote the views from the ECO's final database, and
+``make check-views`` passed (``PASS views: consistent``); its ``-fails``
+target saw the check reject the three bad inputs. The MBIST netlist
+simulation had built its netlist (266,484 instances) when the session
+ended, and did not run; run r14 runs it.
