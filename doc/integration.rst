@@ -36,9 +36,11 @@ Signal         Requirement
 In scan shift both clocks run at 100 MHz. The clock pins and reset pins sit
 at the southwest corner. The specification's limit on the block's clock
 insertion delay is 350 ps from the ``clk`` pin, which the routed tree does
-not yet meet (459.7 ps at SS after three router passes on the latest
-trial), so a level above must not yet rely on it. The latency that the
-timing views give is in section 11.2.
+not meet: ``make clock-tree`` reads 428.3 ps insertion and 113.2 ps skew at
+SS on the final database after the IR ECO in run r14 (445.5 ps and 131.3 ps
+before the ECO; runs/r14_release.rst, section 9), so a level above must not
+rely on 350 ps. The latency that the timing views give is in
+section 11.2.
 
 Port timing budgets
 ===================
@@ -64,26 +66,27 @@ Pin placement
 
 The block is 289.98 um wide and 241.65 um high. The pins are placed by the
 flow's pin script along the edges of their port groups, and the positions in
-the following table are those of the LEF abstract written from trial T7
-(section 11.5). They will be replaced by the final run's. Positions are
-measured along the edge from its west end (north and south edges) or its
-south end (east edge). Every pin is 0.024 um by 0.084 um.
+the following table are those of the LEF abstract of the final database
+after the IR ECO, written in run r14 (section 11.5). Positions are the pin
+centres, measured along the edge from its west end (north and south edges)
+or its south end (east edge). Every pin is 0.024 um along its edge and
+0.084 um deep.
 
 ==========================  =====  =====  =====  ================
 Group                       Edge   Layer  Pins   Position (um)
 ==========================  =====  =====  =====  ================
 ``clk``, ``clk_reg``        south  M5     2      7.69 to 7.98
 ``rst_n``, ``rst_reg_n``    south  M5     2      7.79 to 7.88
-``sch_``                    north  M5     82     42.83 to 136.72
-``phy_cmd0``, ``phy_cmd1``  east   M4     119    1.36 to 54.64
-``phy_wr_``                 east   M4     321    7.60 to 211.31
-``phy_rd_``                 east   M4     321    25.16 to 231.85
-``reg_``, ``reg_ent_``      south  M5     128    133.26 to 160.81
-``reg_wdata[31:19]``        south  M5     13     10.08 to 11.26
-``test_si``, ``test_so``    south  M5     34     39.37 to 160.52
+``sch_``                    north  M5     82     37.36 to 136.72
+``phy_cmd0``, ``phy_cmd1``  east   M4     119    1.26 to 49.93
+``phy_wr_``                 east   M4     321    2.89 to 210.73
+``phy_rd_``                 east   M4     321    25.16 to 231.76
+``reg_``, ``reg_ent_``      south  M5     128    139.60 to 160.81
+``reg_wdata[31:19]``        south  M5     13     10.09 to 11.24
+``test_si``, ``test_so``    south  M5     34     40.04 to 159.95
 ``test_se``                 south  M5     1      29.29
-``test_mode``               south  M5     1      128.75
-``test_mbist``, its flags   south  M5     3      152.84 to 153.04
+``test_mode``               south  M5     1      151.21
+``test_mbist``, its flags   south  M5     3      151.31 to 151.50
 ==========================  =====  =====  =====  ================
 
 The command groups include their valids. The write data bits 19 to 31 of
@@ -210,21 +213,23 @@ the chip's. Bumps sit at a 50 um pitch from (25, 25) um off the die's
 southwest corner, VDD and VSS alternating.
 
 The power figures for the chip's budget are given in the following table.
-The workload power is sign-off's figure on run r08 at TT with the earlier
-power-virus workload (runs/r08_clean_checkout.rst), which forwarded about a
-third as many ACTs as the present one. It includes the specification's
-assumption for the 13 SRAM macros, 2.5 mW for each of the eight 256x256
-macros and 1.0 mW for each of the five 256x64 macros, each accessed every
-cycle, so the workload figure and the macro row are estimates. Leakage comes
-from the standard cells of trial T7 (section 11.5) at each corner, without
-the macros, whose views carry placeholder power.
+The workload power is sign-off's figure at TT in the func mode for the
+power-virus workload (``+test=workload``, 28,072 cycles at 1 ns, every
+pin's activity annotated from its simulation) on the final database after
+the IR ECO, in run r14. It includes the specification's assumption for the
+13 SRAM macros, 2.5 mW for each of the eight 256x256 macros and 1.0 mW for
+each of the five 256x64 macros, each accessed every cycle, so the workload
+figure and the macro row are estimates. Leakage comes from the views'
+power reports of the same database at each corner, standard cells alone,
+without the macros, whose views carry placeholder power.
 
 =====================================  ==========  ==========  ==========
 Figure                                 SS          TT          FF
 =====================================  ==========  ==========  ==========
-Power-virus workload, r08, estimate    not run     48.7 mW     not run
+Power-virus workload, r14, estimate    not run     56.1 mW     not run
+of which clock network                 not run     11.2 mW     not run
 SRAM macros, assumed, estimate         25.0 mW     25.0 mW     25.0 mW
-Standard cell leakage, trial T7        1.47 mW     0.183 mW    0.107 mW
+Standard cell leakage, r14             1.53 mW     0.190 mW    0.112 mW
 =====================================  ==========  ==========  ==========
 
 Leakage at SS (100 C) is eight times that at TT. The views also hold a
@@ -236,8 +241,10 @@ Hand-off views
 
 ``make views`` builds the hand-off views given in the following table into
 build/views, from the final database and its GDS. These are the flow's
-``6_final.odb`` and ``6_final.gds`` unless others are named, as the ECO's
-will be (``make views FINAL_DB=... FINAL_GDS=...``).
+``6_final.odb`` and ``6_final.gds`` unless others are named. ``make
+handoff``, which ``make signoff`` runs last, names the IR ECO's final
+database and GDS, so the views handed off are those of the block after
+the ECO.
 
 ==============  ===============================================  ==============================
 View            Content                                          File
@@ -292,7 +299,7 @@ because every mode holds it constant. ``rst_n``, ``rst_reg_n`` and
 ``test_mbist`` carry a setup arc from the block's one-cycle bound on
 asynchronous inputs and no hold arc. The supply pins appear as plain input
 pins without ``pg_pin`` groups, as OpenSTA writes them, and the LEF marks
-them as power and ground. The area in the views (38,237 um2 on trial T7) is
+them as power and ground. The area in the views (38,959 um2 in run r14) is
 that of the cells and macros, and the block's footprint is the LEF's.
 
 Clock latency
@@ -300,24 +307,25 @@ Clock latency
 
 The timing views give each clock's latency from its pin to the earliest and
 the latest register or macro clock pin, given in the following table for
-trial T7. The latest ``clk`` pins are the clock pins of the north RIT macros,
-so the latest latency rests on the macros' typical-only views and is an
-estimate. ``clk_reg`` had no tree in trial T7 (runs/c01_clock_tree_trials.rst),
-so its spread does not stand for the flow's present tree. The 459.7 ps at SS
-of section 2 (``make clock-tree`` on the same database) is higher than the
-views' 422.2 ps, because it includes the 5% derate and the port's driving
-cell.
+the views of run r14 (the final database after the IR ECO), as ``make
+check-views`` reads them. The views do not name the pin of the latest
+latency. The SRAM macros' clock pins are among the candidates, and their
+delays rest on the macros' typical-only views, so the latest latency is
+marked as an estimate. The 428.3 ps at SS of section 2 (``make
+clock-tree`` on the same database) is higher than the views' latest
+384.6 ps: that check times with the 5% derate and the port's driving cell,
+which the views leave out.
 
 =========  ======  =================  ==================  =================  ==================
 Clock      Corner  Rise, earliest     Rise, latest        Fall, earliest     Fall, latest
                                       (estimate)                             (estimate)
 =========  ======  =================  ==================  =================  ==================
-``clk``    SS      292.2 ps           382.8 ps            317.8 ps           422.2 ps
-``clk``    TT      235.4 ps           315.8 ps            247.7 ps           340.4 ps
-``clk``    FF      206.8 ps           282.3 ps            213.1 ps           300.2 ps
-clk_reg    SS      49.1 ps            183.7 ps            53.3 ps            199.6 ps
-clk_reg    TT      43.5 ps            163.9 ps            47.5 ps            179.9 ps
-clk_reg    FF      40.9 ps            155.6 ps            44.6 ps            171.6 ps
+``clk``    SS      284.4 ps           353.2 ps            309.0 ps           384.6 ps
+``clk``    TT      234.0 ps           293.7 ps            251.0 ps           318.6 ps
+``clk``    FF      207.2 ps           264.9 ps            219.6 ps           285.1 ps
+clk_reg    SS      107.6 ps           120.9 ps            116.7 ps           131.0 ps
+clk_reg    TT      89.4 ps            100.9 ps            94.8 ps            107.6 ps
+clk_reg    FF      80.3 ps            91.1 ps             83.9 ps            96.1 ps
 =========  ======  =================  ==================  =================  ==================
 
 Parasitics and constraints
@@ -353,15 +361,13 @@ section 10. ``make check-views-fails`` shows it rejecting SS
 and FF views exchanged, a port missing from the TT view and ``clk_reg``
 unmarked in the FF view (tests/cases/views_*.tcl).
 
-Trial run
----------
+Final views
+-----------
 
-``make views`` and ``make check-views`` ran on the routed database of trial
-T7 (``5_2_route.odb``, runs/c01_clock_tree_trials.rst), as recorded in
-runs/v01_views_trial.rst. It holds the RTL of
-the freeze, not the changes after it, went through three passes of the
-detailed router with 2,761 markers left, and has no fill. Its figures in
-this document serve trial integration only and will be replaced by those of
-the final run. No GDS exists for it, so the GDS copy was run with a
-stand-in file holding an empty ``sparrow_rrs`` structure. Every view was
-written, and the check passed.
+``make handoff`` wrote the views from the IR ECO's final database and GDS
+in run r14 (runs/r14_release.rst), and ``make check-views`` passed on them;
+``make check-views-fails`` saw it reject its three bad inputs. The pin
+positions of section 4, the power figures of section 10 and the latency
+of section 11.2 are those views'. Earlier figures came from the routed
+database of trial T7 (runs/v01_views_trial.rst), which held the RTL of the
+freeze and had no fill or GDS.

@@ -5,7 +5,8 @@ Implementation runs
 1. Runs
 =======
 
-Each row is one run of the flow from a clean synthesis. Slack is at the SS
+Each row is one run of the flow from a clean synthesis, except r14, which
+carried r13's stages to the GDS by their stamps. Slack is at the SS
 corner, from the project's own OpenSTA report on the run's database
 (``scripts/report_timing.tcl``), with placement parasitics and ideal clocks
 up to r03, and with the built tree and placement or global-route
@@ -145,6 +146,19 @@ given once the run reaches the stage that judges them.
      - 0
      - router clean at pass 6 and after each repair round; sign-off routing, DRC and LVS clean
      - 13,505 cells (sign-off ``cell_area_um2``) and 25,855 macros
+   * - r14
+     - 820a83c, release 1.0 (``make signoff`` from a fresh clone; the
+       stages to the closed design's GDS carried from r13 by their
+       stamps, the rest run anew)
+     - closed design as r13, SIGNOFF OPEN (goal only); IR ECO to its
+       final database and GDS, SIGNOFF OPEN (goal only); IR report,
+       views and MBIST on the netlist
+     - sign-off +20.16 / +20.16 closed; +1.30 / +1.30 after the ECO
+     - 0
+     - sign-off +4.92 at FF closed; +4.75 after the ECO
+     - 0
+     - sign-off routing, DRC and LVS clean before and after the ECO
+     - 13,505 cells closed, 13,510 after the ECO, and 25,855 macros
 
 2. Records
 ==========
@@ -178,7 +192,15 @@ given once the run reaches the stage that judges them.
 - ``r13_release.rst``: ``make signoff`` from a fresh clone of the release
   candidate, with the trials of the swap-only round without router and of
   the IR ECO's hold round before it.
-- ``signoff.csv``: the figures of r13's whole sign-off run (``--record``).
+- ``r14_release.rst``: ``make signoff`` of release 1.0: the closed
+  design's sign-off, the IR ECO and its sign-off, the IR before and after
+  it (``r14_ir_before_vdd.png``, ``r14_ir_after_vdd.png``,
+  ``r14_ir_before_vss.png``, ``r14_ir_after_vss.png``), the views and
+  March C- on the post-ECO netlist.
+- ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
+  (``--record``), the closed design under ``sparrow_rrs`` and the block
+  after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same
+  figures.
 - ``b01_workload_rate.rst``: the workload's request rate at the bench, its
   causes and the slot-1 yield that followed.
 - ``b02_workload_full_rate.rst``: the workload timed at its slot-0 cycle

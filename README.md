@@ -9,98 +9,107 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-![Placed layout of run r13](doc/layout_placed.png)
+**Release 1.0 is commit 820a83c.** Its figures come from run r14
+(runs/r14_release.rst), `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
+in a fresh clone of that commit. The stages from synthesis to the closed
+design's GDS were carried in r14 from run r13 (runs/r13_release.rst), the
+same command from an empty build folder on commit 0f830be, whose flow
+inputs are the same byte for byte; everything after the GDS ran anew in
+r14. The commits after 820a83c change only the run records, the documents,
+the README and the project's own rows of `signoff/pending`.
 
-Placement of run r13's final database before the IR ECO
-(runs/r13_release.rst), drawn by `scripts/layout_png.py`: macros in dark
-grey, tracker cells red, RIT blue, hazard window and timing checker green,
-sequencer yellow, copy path purple, other logic teal.
+![Final layout of run r14](doc/layout_placed.png)
 
-## Status
+The final database of run r14 after the IR ECO, drawn by
+`scripts/layout_png.py`: macros in dark grey, tracker cells red, RIT blue,
+hazard window and timing checker green, sequencer yellow, copy path
+purple, other logic teal.
 
-The block is not signed off, and release 1.0 has not been named yet. The
-RTL was frozen at commit 26ec73a, and four changes have come after the
-freeze, each with its failing test and its row in doc/design_review.rst:
-an ACT whose tracker read a full write queue cancels is read again
-instead of lost; a register write held across a core reset is performed
-once; the unswap walker restarts its scan when a move carries a
-previous-epoch entry behind it; and the RIT places an entry through a
-chain of up to two moves (at least 4,016 swaps per epoch in the reference
-model, was 3,367). The power-virus workload reaches 999 requests per
-1,000 cycles (was 410).
+## Signed off and open
 
-Run r13 (runs/r13_release.rst) is `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` from a fresh clone of commit 0f830be, the candidate
-for release 1.0, with an empty build folder and nothing run by hand. Its
-closed design's part has ended: synthesis to the GDS in 3 h 31 min, the
-repair after routing in two rounds (the third found nothing to repair),
-and the sign-off run **SIGNOFF OPEN, 27 groups passed, open: goals only**
-(the goal of 1,000 requests per 1,000 cycles, 999, on its pending row).
-Setup, hold, slew and load, routing, DRC, LVS, IR and every other group
-pass. The IR ECO, its own sign-off, the IR report and the hand-off (views
-and March C- on the netlist) run after it in the same `make signoff`;
-their results are not in yet. The figures below come from r13 and its
-sign-off run (runs/signoff.csv) unless the table says otherwise.
+Release 1.0 is **not signed off**. Both sign-off runs of r14 end **SIGNOFF
+OPEN** with one open item, the workload goal of 1,000 requests per 1,000
+cycles (999), on its pending row:
 
-Closed on r13: setup and hold at every corner and mode, slew, load and
-fanout, routing (sign-off's router check), DRC, LVS, static IR, the port
-skew of both clocks, the clock slew limit, `clk_reg`'s tree, the bench (16
-of 16), gate simulation, coverage, mutants, equivalence, crossings,
-constraints, grid, placement, structure and power, and the project's
-floorplan, SLVT, scan chain, scan shift, reset and bump checks, each of
-which also rejects its bad inputs. The lock check is not applicable in
-the run's clone; `signoff lock` in the project's checkout passes.
+- the closed design (`signoff/sparrow_rrs.toml`): 27 groups passed, open:
+  goals;
+- the block after the IR ECO (`signoff/sparrow_rrs_eco.toml`, the released
+  database): 28 groups passed, frozen among them, open: goals.
 
-Open (each with its row in `signoff/pending`):
+Everything else that `signoff` judges passes in both runs: setup and hold
+at every corner and mode, slew, load and fanout, routing, DRC, LVS, static
+IR and the ECO's IR goals, clocks and port skew, constraints, the bench
+(16 of 16), gate simulation, coverage, mutants, equivalence, crossings,
+grid, placement, structure and power. The lock check is not applicable in
+the run's clone, which has no locked limits beside it; `signoff lock` in
+the project's checkout passes.
+
+The project's own checks pass, each also rejecting its bad inputs, except
+the clock tree: `clk` misses the specification's 350 ps insertion and 80 ps
+skew at every corner, so `make signoff` exits with status 1. The IR ECO
+lowers the worst static drop at 1.25 times the power-virus power from
+2.56% to 1.96% (VDD) and from 2.26% to 1.92% (VSS), against 3%, with setup
+(+1.30 ps) and hold (+4.75 ps) still met. March C- on the post-ECO netlist
+and the hand-off views pass.
+
+Open, each with its row, figures and attempts in `signoff/pending`:
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
-  against 1,000 (runs/b02_workload_full_rate.rst).
-- Clock tree: `clk` reads 445.5/131.3 ps at SS, 366.4/116.6 at TT and
-  325.7/109.5 at FF against 350/80 (`make clock-tree`, r13), with tree
-  T13b. The 240 um trunk from the southwest pin and the 150 to 190 ps of
-  the tree builder's levels below each tap keep the insertion delay above
-  350 ps.
-- The IR ECO on r13 (runs/r13_release.rst, sections 8 and 9) lowered the
-  worst drop at the workload's power from 2.046% to 1.567% (VDD) and from
-  1.805% to 1.538% (VSS); its hold round added 48 hold buffers after the
-  74 moved clock buffers, and setup (+1.30 ps) and hold (+4.75 ps) are met.
-  Its sign-off run read SIGNOFF FAIL, 28 passed, failed: goals: the only
-  miss is the workload goal (999), whose pending row names the level
-  `sparrow_rrs` and so does not reach the ECO's configuration
-  (`sparrow_rrs_eco`). The IR report, the views and March C- on the
-  post-ECO netlist had not finished when the session ended.
+  against 1,000, because 18 cycles of 20,000 at the ends of the copy's
+  write phases have no legal request (runs/b02_workload_full_rate.rst,
+  doc/spec.rst).
+- Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
+  310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
+  ps at SS on the closed design, before the ECO spread the clock buffers
+  of its windows), with tree T13b. The 240 um trunk from
+  the southwest pin and the 150 to 190 ps of the tree builder's levels
+  below each tap keep the insertion delay above 350 ps
+  (runs/c01_clock_tree_trials.rst).
+- RIT capacity: at least 4,016 swaps per epoch (median 4,054) over 500
+  seeds of the reference model against 4,096; the swap rate, 3,492 swaps
+  and unswaps per epoch at the reset timing, is the lower limit.
+- Two ranks sharing a subchannel: the arbiter outside the block is
+  specified in doc/interface.rst (section 14) but not built or tested.
+- The time from a row's threshold to its claim is bounded only in normal
+  operation (doc/spec.rst, threshold to claim; the THRESHOLD rule in
+  doc/integration.rst).
+- A register write held across a register-side reset alone can be
+  performed twice. The tracker keeps one pending restore, and no run shows
+  whether two deferred swaps can request restores close enough to lose
+  one.
+- Four mutants survive sign-off's top-level runs (28 of 30 caught, 18 of
+  20 in control logic, above the bars). Three fail unit benches; the
+  fourth is proved to matter only while `unswap_valid` is low for the
+  walker and the sequencer, and the step to the whole block is reasoning.
 
-| Target | Specification | Measured | Source |
+## Results
+
+Each figure names its run. Run r14 is `make signoff` on release 1.0
+(commit 820a83c); its closed design is run r13's (commit 0f830be), carried
+by the stages' stamps.
+
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met: WNS +20.16 ps (func and mbist), routed and extracted after two rounds of the repair | `signoff` slack, r13 |
-| Register clock | 200 MHz | met | `signoff` slack, r13 |
-| Scan shift | 100 MHz | setup +66.3 ps at SS, hold +4.9 ps at FF | `signoff` slack, r13 |
-| Hold at FF, 8 ps uncertainty | met | +4.92 ps (func, shift, mbist) | `signoff` slack, r13 |
-| Slew, load and fanout | within the library's limits | met at every corner and mode | `signoff` electrical, r13 |
-| Clock insertion and skew | 350 ps, 80 ps | `clk` 445.5/131.3 ps at SS, 366.4/116.6 at TT, 325.7/109.5 at FF; `clk_reg` 148.6/25.2 at SS | r13, `make clock-tree` |
-| Clock slew | 60 ps at TT | 57.3 ps | `signoff` clocks, r13 |
-| SLVT share of cells | at most 32% | 6.15% (5,720 of 93,016) | r13, `make check-vt` |
-| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 54.44% (37,523 um2 of cells and macros) | r13, `make check-floorplan` |
-| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | r13, `make check-floorplan` and `signoff` routing |
-| Routing, DRC, LVS | clean | clean: 0 router-check violations, 0 DRC violations, LVS 7 of 7 | `signoff` routing, drc, lvs, r13 |
-| Static IR drop at 1.25 times power-virus power | 3% per rail | 2.56% (VDD) and 2.26% (VSS), from 2.046% and 1.805% at the workload's power against 2.4%, before the IR ECO | `signoff` ir, r13 |
-| Power of the power-virus workload | | 56.0 mW (SRAM power is the specification's estimate) | `signoff` power, r13 |
-| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 999 | `signoff` bench, `+test=workload`, r13 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.0 GHz | met: WNS +20.16 ps on the closed design, +1.30 ps after the IR ECO (func and mbist), routed and extracted | `signoff` slack, r14 |
+| Register clock | 200 MHz | met | `signoff` slack, r14 |
+| Scan shift | 100 MHz | setup +66.3 ps at SS (+63.6 ps after the ECO) | `signoff` slack, r14 |
+| Hold at FF, 8 ps uncertainty | met | +4.92 ps on the closed design, +4.75 ps after the ECO (func, shift, mbist) | `signoff` slack, r14 |
+| Slew, load and fanout | within the library's limits | met at every corner and mode, before and after the ECO | `signoff` electrical, r14 |
+| Clock insertion and skew | 350 ps, 80 ps | missed (open): `clk` 428.3/113.2 ps at SS, 350.1/97.8 at TT, 310.2/91.9 at FF after the ECO (445.5/131.3, 366.4/116.6 and 325.7/109.5 on the closed design); `clk_reg` 154.4/28.7 at SS | `make clock-tree`, r14 |
+| Clock slew | 60 ps at TT | 57.3 ps | `signoff` clocks, r14 |
+| SLVT share of cells | at most 32% | 6.15% (5,720 of 93,016; 5,720 of 93,064 after the ECO) | `make check-vt`, r14 |
+| Outline and starting utilization | 1.2:1, 54% | die 289.98 x 241.65 um (1.2000:1), 54.44% (37,523 um2 of cells and macros) | `make check-floorplan`, r14 |
+| Signal and supply layers | M1 to M7, M8 and M9 for power | no signal on M8 or M9 | `make check-floorplan` and `signoff` routing, r14 |
+| Routing, DRC, LVS | clean | clean before and after the ECO: 0 router-check violations, 0 DRC violations, LVS 7 of 7 | `signoff` routing, drc, lvs, r14 |
+| Static IR drop at 1.25 times power-virus power | 3% per rail | after the ECO 1.96% (VDD) and 1.92% (VSS); before it 2.56% and 2.26% | `signoff` ir and `make ir-report`, r14 |
+| IR ECO gain at 1.25 times the power | at least 0.10 points (Design Specification, IR ECO margin) | 0.598 points (VDD) and 0.334 (VSS) | `signoff` goals of the ECO and `make ir-report`, r14 |
+| Power of the power-virus workload | | 56.1 mW at TT after the ECO (SRAM power is the specification's estimate) | `signoff` power, r14 |
+| Requests accepted in the sustained workload | 1,000 per 1,000 cycles | 999 (open) | `signoff` bench, `+test=workload`, r14 |
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
-| Swaps per epoch that the RIT holds | 4,096 | at least 4,016 (median 4,054) over 500 seeds | `python3 model/rrs_ref.py fill --seeds 500 --policy move-chain` |
-| Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis (93,016 standard cells in the final database) | r13, `signoff` synth_cells and `make check-vt` |
-| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (survivors 2, 27, 91, 96; unit tests or proofs now cover all four outside sign-off's count) | `signoff`, r13; `make unit`, `make formal` |
-
-Open items are listed with their figures in `signoff/pending`. Besides the
-back end, the main ones are the workload rate (999 of 1,000, because a few
-cycles at the ends of the copy's write phases have no legal request, see
-runs/b02_workload_full_rate.rst and doc/spec.rst), the RIT's capacity
-against 4,096 swaps per epoch, the time from a row's threshold to its
-claim, which is bounded only in normal operation (doc/spec.rst, threshold
-to claim, and the THRESHOLD rule in doc/integration.rst), and two ranks
-sharing a subchannel, whose
-arbiter outside this block is specified in doc/interface.rst but has not
-been built or tested. The survivors of the mutant check are listed in
-`signoff/pending` with the unit tests and proofs that now cover them.
+| Swaps per epoch that the RIT holds | 4,096 | at least 4,016 (median 4,054) over 500 seeds (open) | `python3 model/rrs_ref.py fill --seeds 500 --policy move-chain` |
+| Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis; 93,016 standard cells in the closed design, 93,064 after the ECO | `signoff` synth_cells and placed_cells, `make check-vt`, r14 |
+| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (28 of 30 caught, 18 of 20 in control logic; of the survivors 2, 27, 91 and 96, three fail unit benches and one is bounded by a proof over two units) | `signoff`, r14; `make unit`, `make formal` |
+| MBIST on the final netlist | every macro passes, flags and signatures as the reference model | met: fault-free, every flag 0 and every MISR 0x9983F49E from the register port and from `test_mbist`; a stuck-at cell in macro 6 gives macro 6's flag alone and MISR 0x8D7D2FB1, as the reference model | `make mbist-netlist` on the ECO's database, r14 |
+| Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode | built from the ECO's final database; `make check-views` passes and rejects its three bad inputs | `make views` and `make check-views`, r14 |
 
 ## Use
 
@@ -111,7 +120,7 @@ formal` and, for the protocol models, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 25 min 41 s for a fresh clone of commit 0f830be with an empty HOME, at a lower priority beside run r13's synthesis to global routing, ending '8 passed, 0 failed' (22 min 3 s for commit 2605f7d) (45 min 12 s when run one after the other, on an earlier commit) |
+| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed' (45 min 12 s when run one after the other, on an earlier commit) |
 | `make sim` | builds the testbench with Verilator and runs all twelve runs |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window, sequencer, timing checker, epoch control, input buffer, bank table, hash, copy buffer, tracker and RIT, the directed tracker retry and register write tests, and the threshold-to-claim bench |
 | `make claim-time` | the longest time from a row's threshold to its claim against the specification's bound, and its failing cases (also in `make unit`, about 2 minutes) |
