@@ -50,7 +50,10 @@ skew at every corner, so `make signoff` exits with status 1. The IR ECO
 lowers the worst static drop at 1.25 times the power-virus power from
 2.56% to 1.96% (VDD) and from 2.26% to 1.92% (VSS), against 3%, with setup
 (+1.30 ps) and hold (+4.75 ps) still met. March C- on the post-ECO netlist
-and the hand-off views pass.
+and the hand-off views pass. `make signoff` runs the own checks on the
+closed design; on the released database after the ECO, the clock-tree,
+SLVT, scan chain, scan shift and reset checks were run after it
+(runs/r14_release.rst, section 9), with the same results.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
