@@ -53,7 +53,7 @@ lowers the worst static drop at 1.25 times the power-virus power from
 and the hand-off views pass. `make signoff` runs the own checks on the
 closed design; on the released database after the ECO, the clock-tree,
 SLVT, scan chain, scan shift and reset checks were run after it
-(runs/r14_release.rst, section 9), with the same results.
+(runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
