@@ -160,6 +160,18 @@ given once the run reaches the stage that judges them.
      - sign-off routing, DRC and LVS clean before and after the ECO
      - 13,505 cells closed, 13,510 after the ECO, and 25,855 macros
 
+   * - r15
+     - beb03f8 (``make signoff`` from a fresh clone and an empty build
+       folder; flow inputs as release 1.0)
+     - closed design as r13, SIGNOFF OPEN (goal only), 3 h 5 min to the
+       GDS; then the IR ECO and its sign-off
+     - sign-off +20.16 / +20.16 closed
+     - 0
+     - sign-off +4.92 at FF closed
+     - 0
+     - sign-off routing, DRC and LVS clean
+     - as r13
+
 2. Records
 ==========
 
@@ -197,6 +209,9 @@ given once the run reaches the stage that judges them.
   it (``r14_ir_before_vdd.png``, ``r14_ir_after_vdd.png``,
   ``r14_ir_before_vss.png``, ``r14_ir_after_vss.png``), the views and
   March C- on the post-ECO netlist.
+- ``r15_empty_build.rst``: ``make signoff`` from an empty build folder on
+  a new machine, every stage in one run, with its stage times and CI
+  beside it.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same

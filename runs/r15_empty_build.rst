@@ -1,0 +1,147 @@
+=====================================================
+Run r15: make signoff from an empty build folder
+=====================================================
+
+1. Run
+======
+
+Run r15 runs ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a fresh
+clone of commit beb03f8 with an empty build folder, started at 22:59:16
+UTC on 25 December 2026, with nothing run by hand. The machine was new:
+its build cache held none of the earlier runs' folders, so no stage could
+be carried by its stamp. It is the first ``make signoff`` that runs every
+stage, from synthesis to the hand-off views, in one run. Run r13 ran the
+same command from an empty build folder but was cut off by the end of its
+session during the MBIST simulation, and run r14 carried r13's stages to
+the closed design's GDS.
+
+Commit beb03f8 differs from release 1.0 (820a83c) only in the run
+records, the documents, the README and the project's own rows of
+``signoff/pending``. The flow's inputs are the same byte for byte as those
+of r13 and r14.
+
+CI ran beside the run's synthesis to global routing (section 8).
+
+2. Synthesis to detailed routing
+================================
+
+Every stage repeats r13 line for line where the two logs can be compared:
+the same 297, 31 and 645 buffers at global routing and the same clock tree
+repair lines. The machine is faster than r13's: each stage took about
+three quarters of r13's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ends at, UTC)
+     - Time (r13's)
+     - Peak memory
+   * - Synthesis (23:02:06)
+     - 2 min 50 s (3 min 28 s)
+     - 0.6 GB
+   * - Floorplan, grid, global placement, resizing, detailed placement
+       (23:11:21)
+     - 9 min 15 s (12 min 13 s)
+     - 2.0 GB
+   * - Clock tree with repair (23:16:58)
+     - 5 min 37 s (6 min 52 s)
+     - 2.1 GB
+   * - Global routing with repair (23:33:13)
+     - 16 min 15 s (22 min)
+     - 3.6 GB
+   * - Detailed routing and fill (00:33:59)
+     - 1 h 0 min 31 s, router (1 h 11 min 12 s)
+     - 37.7 GB
+
+3. Repair after routing
+=======================
+
+Both rounds repeat r13's (r13, section 6): round 1 buffered 85 nets with
+74 buffers, resized cells at 90 setup endpoints and inserted 28 hold
+buffers at 31 hold endpoints; round 2 buffered 6 nets with 4 buffers, at
+19 setup and 2 hold endpoints, with 2 hold buffers. Round 2 left the same
+net (net16697, 298.53 ps) unbuffered within its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Router
+     - After the router, extracted
+   * - 1
+     - 31 min 49 s, 0 violations, 36.9 GB (r13: 33 min 16 s)
+     - setup -8.11 ps, hold -2.82 ps (as r13)
+   * - 2
+     - 29 min 22 s, 0 violations, 36.4 GB (r13: 30 min 47 s)
+     - setup +20.16 ps, hold +4.92 ps (as r13)
+   * - 3
+     - not run: the routed design meets setup, hold, slew and load
+     - as round 2
+
+The final database was written at 01:59:42 and the GDS at 02:04:22,
+3 h 5 min 6 s after the start (r13: 3 h 30 min 33 s).
+
+4. Own checks and the closed design's sign-off
+==============================================
+
+The own checks and the sign-off run of ``signoff/sparrow_rrs.toml`` ran
+from 02:04:22 to 03:07:10 (1 h 2 min 48 s; r14: 1 h 4 min 23 s). Every own
+check gave r13's and r14's result, line for line: the floorplan check met
+all targets; SLVT 6.15% of cells (5,720 of 93,016); bumps, scan chains (17
+chains, 14,257 scan flops), scan shift (2,649 shifts) and reset
+X-propagation passed, and each check failed on its bad inputs. The
+clock-tree check failed with r13's figures (pending row clock_tree):
+
+::
+
+    FAIL clk at SS: insertion 445.5 ps (limit 350), skew 131.3 ps (limit 80), extracted parasitics
+    PASS clk_reg at SS: insertion 148.6 ps (limit 350), skew 25.2 ps (limit 80), extracted parasitics
+    FAIL clk at TT: insertion 366.4 ps (limit 350), skew 116.6 ps (limit 80), extracted parasitics
+    PASS clk_reg at TT: insertion 118.1 ps (limit 350), skew 20.9 ps (limit 80), extracted parasitics
+    FAIL clk at FF: insertion 325.7 ps (limit 350), skew 109.5 ps (limit 80), extracted parasitics
+    PASS clk_reg at FF: insertion 103.0 ps (limit 350), skew 19.0 ps (limit 80), extracted parasitics
+
+Sign-off:
+
+::
+
+    OPEN  goals        2 of 3 items passed, 0 s
+    SIGNOFF OPEN sparrow_rrs (not signed off): 27 passed; open: goals; not applicable: lock, frozen, antenna, levels, faults, record
+
+The figures of its ``report.json`` are r13's and r14's: ``--record``
+left ``runs/signoff.csv`` unchanged. Among them: setup +20.16 ps at SS
+(shift +66.3 ps), hold +4.92 ps at FF, clock slew 57.3 ps at TT, port
+skew 30.1 ps, 0 DRC violations (70,726 stock markers), LVS 7 of 7, IR
+2.046% at 55.99 mW, 88,564 cells at synthesis and 93,016 placed.
+
+5. IR ECO
+=========
+
+The run had not reached the end of this step when this record was
+committed.
+
+6. The ECO's sign-off
+=====================
+
+The run had not reached the end of this step when this record was
+committed.
+
+7. IR report, views and MBIST on the netlist
+============================================
+
+The run had not reached the end of this step when this record was
+committed.
+
+8. CI
+=====
+
+``.ci/run`` in a fresh clone of commit beb03f8, with an empty HOME and
+at a lower priority (nice 5) beside this run's synthesis to global
+routing, passed in 21 min 34 s (22:59:20 to 23:20:54), ending '8 passed,
+0 failed'.
+
+9. Exit status and time
+=======================
+
+The run had not reached the end of this step when this record was
+committed.
