@@ -117,8 +117,31 @@ skew 30.1 ps, 0 DRC violations (70,726 stock markers), LVS 7 of 7, IR
 5. IR ECO
 =========
 
-The run had not reached the end of this step when this record was
-committed.
+``make ir-eco`` started at 03:07:10 from the closed design's final
+database and the drop maps of the sign-off run of section 4. Every step
+gave r13's and r14's figures: the same windows (VDD 3, worst 14.32 mV;
+VSS 6, worst 12.63 mV), 35 M7 straps, 8 M8 rows and 10 M9 columns with
+245 V6, 94 V7 and 68 V8 arrays, 73 cut nets, 89 of 179 clock buffers
+pushed apart and 74 moved once legalized, 161 nets routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (ends at, UTC)
+     - Result
+   * - Windows, straps, cut nets and moved buffers, router (03:49:37)
+     - router 37 min 4 s, 0 violations, up to 39.6 GB (r13: 41 min 11 s);
+       no router patch on a supply shape
+   * - Hold round (03:52:30), extracted before it
+     - setup +1.77 ps, hold -9.35 ps (TNS -71.91 ps); 49 endpoints, 48
+       hold buffers named ``ir_eco_hold_``
+   * - Router of the hold round (04:26)
+     - 30 min 51 s, 0 violations, up to 36.4 GB (r13: 33 min 28 s); no
+       router patch on a supply shape
+   * - After it, extracted (the flow's report)
+     - setup +1.30 ps, hold +4.75 ps
+   * - Final database (04:30:33) and GDS (04:35:15)
+     - 1 h 28 min 5 s after the ECO's start (r14: 1 h 23 min 44 s)
 
 6. The ECO's sign-off
 =====================
