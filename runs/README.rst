@@ -163,13 +163,14 @@ given once the run reaches the stage that judges them.
    * - r15
      - beb03f8 (``make signoff`` from a fresh clone and an empty build
        folder; flow inputs as release 1.0)
-     - closed design as r13, SIGNOFF OPEN (goal only), 3 h 5 min to the
-       GDS; then the IR ECO and its sign-off
-     - sign-off +20.16 / +20.16 closed
+     - closed design and IR ECO as r13 and r14, both SIGNOFF OPEN (goal
+       only), 3 h 5 min to the GDS, 6 h 30 min to the IR table; views and
+       March C- on the netlist passed, the last hand-off step unfinished
+     - sign-off +20.16 / +20.16 closed; +1.30 / +1.30 after the ECO
      - 0
-     - sign-off +4.92 at FF closed
+     - sign-off +4.92 at FF closed; +4.75 after the ECO
      - 0
-     - sign-off routing, DRC and LVS clean
+     - sign-off routing, DRC and LVS clean before and after the ECO
      - as r13
 
 2. Records

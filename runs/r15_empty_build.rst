@@ -146,14 +146,44 @@ pushed apart and 74 moved once legalized, 161 nets routed again.
 6. The ECO's sign-off
 =====================
 
-The run had not reached the end of this step when this record was
-committed.
+``signoff run signoff/sparrow_rrs_eco.toml -j 6 --record`` ran from
+04:35:15 to 05:28:18 (53 min):
+
+::
+
+    OPEN  goals        4 of 5 items passed, 0 s
+    SIGNOFF OPEN sparrow_rrs_eco (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
+
+As in r14, the only open item is the workload goal (999 against 1,000) on
+its pending row; frozen, slack, electrical, lvs, drc, routing and ir
+passed among the 28 groups. ``--record`` left ``runs/signoff.csv``
+unchanged, so the ECO's figures are r14's.
 
 7. IR report, views and MBIST on the netlist
 ============================================
 
-The run had not reached the end of this step when this record was
-committed.
+``make ir-report`` ended at 05:29:05 with r14's table (its
+``ir_compare`` lines):
+
+::
+
+    VDD   Before   2.046 /   14.3          2.557  clkbuf_leaf_43_clk_tap_net_south_3_regs (167.5, 9.4) um
+    VDD   After    1.567 /   11.0          1.959  clk_branch_south_1_0 (157.2, 92.1) um
+    VSS   Before   1.805 /   12.6          2.256  clkbuf_regs_4_ (113.7, 36.7) um
+    VSS   After    1.538 /   10.8          1.922  clkbuf_macro_9 (133.7, 240.3) um
+    VDD gain at 1.25 times the power: 0.598 points (at least 0.10)
+    VSS gain at 1.25 times the power: 0.334 points (at least 0.10)
+    PASS both rails meet the gain and the bound of signoff/sparrow_rrs_eco.toml
+
+and the comparison of the run against itself failed as required
+(``FAIL VDD gains 0.000 points``). The hand-off from the ECO's final database
+followed: ``make views`` wrote all 15 views and ``make check-views`` read
+them consistent (05:29:05 to about 05:43); ``make mbist-netlist`` passed
+fault-free from both starts (every flag 0, every MISR 0x9983F49E) and with
+the stuck cell in macro 6 (macro 6's flag alone, MISR 0x8D7D2FB1, as the
+reference model), at 05:52. Its last step, ``mbist-netlist-fails`` (the
+same fault unknown to the reference model), was still running at 05:53,
+when this record was written; its result is not recorded here.
 
 8. CI
 =====
@@ -166,5 +196,11 @@ routing, passed in 21 min 34 s (22:59:20 to 23:20:54), ending '8 passed,
 9. Exit status and time
 =======================
 
-The run had not reached the end of this step when this record was
-committed.
+At 05:53, 6 h 54 min after the start, the run was in the last step of
+the hand-off and had not ended, so its exit status is not recorded. The
+own checks had failed only on the clock tree (section 4), so the exit status
+would therefore be 1, as in r14. Time to the end of the IR report: 6 h
+29 min 49 s; to the end of the ECO's sign-off: 6 h 29 min 2 s; the
+hand-off then took at least 24 min (r14's whole hand-off: 22 min 26 s),
+so the whole run takes about 7 h on this machine, against about six hours
+asked. On r13's machine the same steps took about 7 h 40 min.

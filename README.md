@@ -16,7 +16,13 @@ design's GDS were carried in r14 from run r13 (runs/r13_release.rst), the
 same command from an empty build folder on commit 0f830be, whose flow
 inputs are the same byte for byte; everything after the GDS ran anew in
 r14. The commits after 820a83c change only the run records, the documents,
-the README and the project's own rows of `signoff/pending`.
+the README and the project's own rows of `signoff/pending`. Run r15
+(runs/r15_empty_build.rst) ran the same command once more, on commit
+beb03f8 (flow inputs as release 1.0) from an empty build folder on a new
+machine, every stage in one run: both sign-off runs, the own checks and the IR
+table gave r13's and r14's figures, and `--record` left runs/signoff.csv
+unchanged. The views and March C- on the post-ECO netlist passed; the
+last step of its hand-off had not ended when this README was written.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -60,6 +66,18 @@ Open, each with its row, figures and attempts in `signoff/pending`:
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
   doc/spec.rst).
+- Time of `make signoff` from an empty build folder: about 7 h on the machine of run r15 (6 h 30 min
+  to the ECO's sign-off and IR table, then the hand-off), about 7 h 40 min on
+  r13's, against about six hours. Detailed routing takes most of it: the flow's router
+  (1 h 1 min), the two rounds of the repair after routing (32 and 29 min)
+  and the IR ECO's two routers (37 and 34 min), each at 36 to 40 GB of
+  the machine's 47 GB, so no two can run side by side. The repair rounds
+  and the ECO's hold round run only when the routed design misses, and a
+  round of flavor swaps alone needs no router (runs/r13_release.rst,
+  section 2); the sign-off runs of the closed design and of the ECO wait
+  for their databases. The own checks (about 10 min) and the hand-off
+  (about 20 min) still run one after the other with the sign-off runs,
+  not beside them.
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
   310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
   ps at SS on the closed design, before the ECO spread the clock buffers
@@ -123,7 +141,7 @@ formal` and, for the protocol models, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed' (45 min 12 s when run one after the other, on an earlier commit) |
+| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed'; 21 min 34 s for a fresh clone of commit beb03f8 on a new machine, beside run r15's synthesis to global routing (45 min 12 s when run one after the other, on an earlier commit) |
 | `make sim` | builds the testbench with Verilator and runs all twelve runs |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window, sequencer, timing checker, epoch control, input buffer, bank table, hash, copy buffer, tracker and RIT, the directed tracker retry and register write tests, and the threshold-to-claim bench |
 | `make claim-time` | the longest time from a row's threshold to its claim against the specification's bound, and its failing cases (also in `make unit`, about 2 minutes) |
