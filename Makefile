@@ -241,14 +241,19 @@ ci-checks: gpl
 # The checks must stop on a name that matches nothing and on unconstrained
 # endpoints
 ci-checks-fail: gpl
-	for case in ci_unmatched ci_unconstrained; do \
-	    if CHECK_DB=$(CURDIR)/$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/tests/cases/$$case.sdc \
-	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$case; then \
-	        echo "ci_checks passed $$case"; exit 1; \
+	for case in ci_unmatched:sch_grant ci_unconstrained:"unconstrained endpoint"; do \
+	    name=$${case%%:*}; finding=$${case#*:}; \
+	    if CHECK_DB=$(CURDIR)/$(ORFS_RESULTS)/3_3_place_gp.odb CHECK_SDC=$(CURDIR)/tests/cases/$$name.sdc \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tcl/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks_$$name \
+	        > $(BUILD)/ci_checks_$$name.log 2>&1; then \
+	        echo "ci_checks passed $$name"; exit 1; \
+	    fi; \
+	    if ! grep -m3 "^ci_checks: .*$$finding" $(BUILD)/ci_checks_$$name.log; then \
+	        echo "ci_checks failed on $$name, but not on $$finding"; exit 1; \
 	    fi; \
 	done
 
-ci-flow: synth floorplan gpl ci-checks
+ci-flow: synth floorplan gpl ci-checks ci-checks-fail
 
 # ------------------------------------------------------------------------------
 # Supply bumps and macro views
@@ -285,19 +290,21 @@ CHECK_BUMPS    = CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/ch
 
 # The IR ECO and its own sign-off follow the closed design's, whose drop
 # maps it reads, whatever that verdict was. The views and the MBIST
-# simulation are then built from the ECO's final database.
+# simulation are then built from the ECO's final database. The own checks
+# run one at a time beside the first sign-off run, and the hand-off beside
+# the second.
 signoff: gds macro-lib bumps
 	status=0; \
-	$(MAKE) --no-print-directory -k own-checks signoff-run || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 own-checks signoff-run || status=1; \
+	$(MAKE) --no-print-directory ir-eco || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-eco handoff || status=1; \
 	$(MAKE) --no-print-directory -k ir-report ir-compare-fails || status=1; \
-	$(MAKE) --no-print-directory -k handoff || status=1; \
 	exit $$status
 
 # Hand-off from the ECO's final database
 .PHONY: handoff
 handoff:
-	$(MAKE) --no-print-directory -k views check-views check-views-fails \
+	$(MAKE) --no-print-directory -j1 -k views check-views check-views-fails \
 	    mbist-netlist mbist-netlist-fails \
 	    FINAL_DB=$(IR_ECO_RESULTS)/6_final.odb FINAL_GDS=$(IR_ECO_RESULTS)/6_final.gds
 

@@ -327,9 +327,10 @@ Holds at the input
 The head of the input, and every request behind it, waits before translation
 while any of the following holds applies to the head request:
 
-a. It is a request of any kind to the bank of a running copy segment. A
-   segment runs from the cycle in which it starts (section 6) until its PRE
-   leaves on slot 1.
+a. It is an ACT, RD, WR or PRE to the bank of a running copy segment, or a
+   PREA or REF while a segment runs. A segment runs from the cycle in which
+   it starts (section 6) until its PRE leaves on slot 1. Reserved codes
+   belong to no bank and are not held.
 b. It is an ACT to either row of a claimed pair. A pair is claimed from the
    claim until both RIT entries are committed, which is after the sixth
    segment's PRE.
@@ -466,8 +467,9 @@ Bank state rules
 ----------------
 
 An ACT needs its bank closed and a RD or WR needs it open. A PRE to a closed
-bank is legal and changes nothing. A PREA closes every bank and is timed as a
-PRE to each open bank. A REF needs every bank closed with ``t_rp`` met. The
+bank is legal and leaves the bank closed. Because the DRAM counts the
+precharge period from the last PRE to a bank, ``t_rp`` then counts again from
+that PRE. A PREA closes every bank and is timed as a PRE to each open bank. A REF needs every bank closed with ``t_rp`` met. The
 checker tracks the bank state issued on both slots. No segment leaves a bank
 open, so the state that the scheduler's commands see is the state that its
 own commands made. An ACT to an open bank or a RD or WR to a closed bank from

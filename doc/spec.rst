@@ -473,8 +473,9 @@ The five 256x64 macros form 256 words of 320 bits, with macro k holding bits
 from the segment's base word. For an engine WR issued in cycle ``w``, the
 buffer is read in cycle w + ``wr_lat`` - 2, the macro output is registered, and
 the beat leaves the ``phy_wr_data`` register in cycle w + ``wr_lat``, which
-sets the minimum ``wr_lat`` of 4. Both ``phy_`` data buses are registered at
-the pins.
+sets the minimum ``wr_lat`` of 4. The read is scheduled by a shift register
+of 253 stages, which serves every ``wr_lat`` from 4 to 255. Both ``phy_`` data
+buses are registered at the pins.
 
 Unswap walker and epoch
 =======================
@@ -647,16 +648,20 @@ case analysis.
 =========  ================================  ======================================
 Mode       Clocks                            Held by case analysis
 =========  ================================  ======================================
-func       ``clk`` 1.0 ns, ``clk_reg`` 5 ns  ``test_mode`` 0, ``test_se`` 0,
-                                             BIST active flag 0
-shift      ``clk`` and ``clk_reg`` at 10 ns  ``test_mode`` 1, ``test_se`` 1
+func       ``clk`` 1.0 ns, ``clk_reg`` 5 ns  ``test_mode`` 0, ``test_se`` 0
+shift      ``clk`` and ``clk_reg`` at 10 ns  ``test_mode`` 1, ``test_se`` 1,
+                                             ``rst_n`` 1, ``rst_reg_n`` 1
 mbist      ``clk`` 1.0 ns, ``clk_reg`` 5 ns  ``test_mode`` 0, ``test_se`` 0,
                                              BIST active flag 1
 =========  ================================  ======================================
 
 The BIST active flag is the output of the register in ``rrs_mbist`` that
-selects the macro inputs, so the func mode times the functional paths into
-the macros and the mbist mode times the controller's.
+selects the macro inputs, enables the MBIST clock gates and holds
+``sch_ready`` low. It changes at the core clock: a write of CTRL.mbist_start
+or a rising edge of ``test_mbist`` raises it, and the end of the march drops
+it. The func mode leaves it free, so it times the functional paths into the
+macros, the controller's, and every path that the flag launches. The mbist
+mode holds it at 1 and times the controller's paths alone.
 
 Clock domain crossings
 ----------------------

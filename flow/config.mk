@@ -12,8 +12,8 @@ export DESIGN_NICKNAME  = sparrow_rrs
 export VERILOG_FILES   ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
 export SDC_FILE         = $(FLOW_DIR)/sdc/flow.sdc
 
-# The flow SDC leaves test_mode and test_se free, so shift paths get hold
-# repair; the sign-off modes hold them by case analysis.
+# The flow SDC holds test_mode at 0 and leaves test_se free, so shift paths
+# get hold repair; the sign-off modes hold both by case analysis.
 export FLOW_SDC         = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------

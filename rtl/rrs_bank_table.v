@@ -52,8 +52,11 @@ module rrs_bank_table (
     genvar b;
     generate
         for (b = 0; b < 32; b = b + 1) begin : g_row
+            // a bank that has seen no ACT since reset reports row 0
             always @(posedge clk) begin
-                if (open_bank && c3_hot[b])
+                if (rst)
+                    rows[17*b+16:17*b] <= 17'd0;
+                else if (open_bank && c3_hot[b])
                     rows[17*b+16:17*b] <= c3_act_row;
             end
         end

@@ -55,29 +55,30 @@ module rrs_copy_buf (
 
     // A WR issued in cycle T needs its first word read in cycle T+lat-2.
     // The request is dropped into a shift register at position lat-3 and
-    // fires when it reaches position 0.
-    wire [5:0]  lat = (cfg_wr_lat < 8'd4) ? 6'd4 : (cfg_wr_lat > 8'd63) ? 6'd63 : cfg_wr_lat[5:0];
-    wire [5:0]  drop_at = lat - 6'd3;
-    reg  [60:0] read_due;
-    reg         second_beat;
-    reg         read_done;
-    reg  [7:0]  read_ptr;
+    // fires when it reaches position 0. The shift register serves every
+    // WR_LAT from 4 to 255.
+    wire [7:0]   lat = (cfg_wr_lat < 8'd4) ? 8'd4 : cfg_wr_lat;
+    wire [7:0]   drop_at = lat - 8'd3;
+    reg  [252:0] read_due;
+    reg          second_beat;
+    reg          read_done;
+    reg  [7:0]   read_ptr;
 
-    wire        read_now = read_due[0] | second_beat;
-    wire [60:0] read_due_next;
+    wire         read_now = read_due[0] | second_beat;
+    wire [252:0] read_due_next;
 
     genvar i;
     generate
-        for (i = 0; i < 60; i = i + 1) begin : g_due
+        for (i = 0; i < 252; i = i + 1) begin : g_due
             assign read_due_next[i] = read_due[i+1] | (wr_issue & (drop_at == i));
         end
     endgenerate
 
-    assign read_due_next[60] = wr_issue & (drop_at == 6'd60);
+    assign read_due_next[252] = wr_issue & (drop_at == 8'd252);
 
     always @(posedge clk) begin
         if (rst) begin
-            read_due <= 61'd0;
+            read_due <= 253'd0;
             second_beat <= 1'b0;
             read_done <= 1'b0;
             phy_wr_valid <= 1'b0;

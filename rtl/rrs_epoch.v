@@ -33,13 +33,15 @@ module rrs_epoch (
     // Flip decision
     // ------------------------------------------------------------------------
 
-    wire first_key;
-    wire refs_reached;
-    wire flip_now;
-    wire rekey;
+    // EPOCH_REFS 0 acts as 1
+    wire [15:0] epoch_refs = (cfg_epoch_refs == 16'd0) ? 16'd1 : cfg_epoch_refs;
+    wire        first_key;
+    wire        refs_reached;
+    wire        flip_now;
+    wire        rekey;
 
     assign first_key = ent_valid & ent_pull & ~key_valid;
-    assign refs_reached = (ref_count >= cfg_epoch_refs);
+    assign refs_reached = (ref_count >= epoch_refs);
     assign flip_now = key_valid & held_valid & walker_done & refs_reached;
     assign rekey = first_key | flip_now;
 
@@ -134,7 +136,7 @@ module rrs_epoch (
 
     wire [15:0] refs_remaining;
 
-    assign refs_remaining = refs_reached ? 16'd0 : cfg_epoch_refs - ref_count;
+    assign refs_remaining = refs_reached ? 16'd0 : epoch_refs - ref_count;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -26,6 +26,7 @@ module rrs_req_in (
 );
 
     localparam [3:0] CMD_ACT  = 4'd1;
+    localparam [3:0] CMD_PRE  = 4'd4;
     localparam [3:0] CMD_PREA = 4'd5;
     localparam [3:0] CMD_REF  = 4'd6;
 
@@ -46,8 +47,10 @@ module rrs_req_in (
     wire [16:0] head_row = head[25:9];
     wire        head_act = head_cmd == CMD_ACT;
     wire        head_all_banks = (head_cmd == CMD_PREA) | (head_cmd == CMD_REF);
+    // codes 1 to 4 name a bank; reserved codes belong to no bank
+    wire        head_one_bank = (head_cmd >= CMD_ACT) & (head_cmd <= CMD_PRE);
 
-    wire hold_segment = hold_bank_valid & ((head_bank == hold_bank) | head_all_banks);
+    wire hold_segment = hold_bank_valid & ((head_one_bank & (head_bank == hold_bank)) | head_all_banks);
     wire hold_lock = lock_valid & head_act & (head_bank == lock_bank) & ((head_row == lock_row_a) | (head_row == lock_row_b));
     wire hold_act = act_hold_valid & head_act & (head_bank == act_hold_bank);
 

@@ -141,7 +141,7 @@ module rrs_swap_seq (
 
     wire can_start = cfg_enable & init_done & ~mbist_active & key_valid;
     wire take_walker = can_start & unswap_valid & (deferred | walker_urgent | ~swq_valid);
-    wire take_swap = can_start & swq_valid & ~(deferred & walker_busy) & ~take_walker;
+    wire take_swap = can_start & swq_valid & ~((deferred | walker_urgent) & walker_busy) & ~take_walker;
 
     wire bank_ready = bank_idle[bank] & bank_quiet[bank];
     wire drained = (read_gap == 8'd0) & (write_gap == 9'd0);

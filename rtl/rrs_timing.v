@@ -545,7 +545,7 @@ module rrs_timing (
     wire [31:0] act_legal0 = ~open_now & closed_ready0 & group_act_ready0_bank & {32{faw_ok0 & ref_ready0}} & ~slot0_block[129:98];
     wire [31:0] rd_legal0 = open_now & opened_ready0 & group_rd_ready0_bank & ~slot0_block[97:66];
     wire [31:0] wr_legal0 = open_now & opened_ready0 & group_wr_ready0_bank & ~slot0_block[65:34];
-    wire [31:0] pre_legal0 = open_now & pre_ready0 & ~slot0_block[33:2];
+    wire [31:0] pre_legal0 = pre_ready0 & ~slot0_block[33:2];
     wire        prea_legal0 = (&pre_ready0) & ~slot0_block[1];
     wire        ref_legal0 = ~any_open & all_closed_ready0 & ref_ready0 & ~slot0_block[0];
 
@@ -578,7 +578,7 @@ module rrs_timing (
     wire [31:0] act_legal1 = ~open_now & closed_ready1 & group_act_ready1_bank & {32{faw_ok1 & ref_ready1}} & ~slot1_block[129:98];
     wire [31:0] rd_legal1 = open_now & opened_ready1 & group_rd_ready1_bank & ~slot1_block[97:66];
     wire [31:0] wr_legal1 = open_now & opened_ready1 & group_wr_ready1_bank & ~slot1_block[65:34];
-    wire [31:0] pre_legal1 = open_now & pre_ready1 & ~slot1_block[33:2];
+    wire [31:0] pre_legal1 = pre_ready1 & ~slot1_block[33:2];
     wire        prea_legal1 = (&pre_ready1) & ~slot1_block[1];
     wire        ref_legal1 = ~any_open & all_closed_ready1 & ref_ready1 & ~slot1_block[0];
 
@@ -596,7 +596,7 @@ module rrs_timing (
     wire [31:0] act_legal_after0 = ~open_after0 & (closed_ready1 | s0_closed) & group_act_ready1_bank & {32{faw_ok_after0 & ref_ready1}} & ~after0_block[129:98];
     wire [31:0] rd_legal_after0 = open_after0 & (opened_ready1 | s0_opened) & group_rd_ready1_bank & ~after0_block[97:66];
     wire [31:0] wr_legal_after0 = open_after0 & (opened_ready1 | s0_opened) & group_wr_ready1_bank & ~after0_block[65:34];
-    wire [31:0] pre_legal_after0 = open_after0 & pre_ready1 & ~after0_block[33:2];
+    wire [31:0] pre_legal_after0 = pre_ready1 & ~after0_block[33:2];
     wire        prea_legal_after0 = (&pre_ready1) & ~after0_block[1];
     wire        ref_legal_after0 = ~(|open_after0) & (&(closed_ready1 | s0_closed)) & ref_ready1 & ~after0_block[0];
 

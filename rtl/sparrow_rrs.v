@@ -351,9 +351,11 @@ module sparrow_rrs #(
     wire [1023:0] rit_bist_rdata;
     wire [319:0]  buf_bist_rdata;
 
+    // The pin synchronizer is not reset, so that a pin held high through a
+    // core reset shows no rising edge at the release.
     rrs_sync u_mbist_pin_sync (
         .clk (clk),
-        .rst (rst),
+        .rst (1'b0),
         .d   (test_mbist),
         .q   (test_mbist_sync)
     );

@@ -31,9 +31,10 @@ source $sdc_dir/interfaces.sdc
 # analysis.
 set_case_analysis 0 [get_ports test_mode]
 
-# test_se settles long before the edge that uses it, because it changes only
-# between shift and capture at the 100 MHz shift rate (shift.sdc gives it
-# 2.0 ns of 10 ns). Timed here at the core clock with a port budget, its
-# 15,000 loads would take repair away from the functional paths.
+# test_se changes only between shift and capture, at the 100 MHz shift rate.
+# The sign-off modes hold it by case analysis (1 in shift, 0 in func and
+# mbist), so these constraints are the only ones that time its edges. It
+# gets the whole core period: timed with a port budget, its 15,000 loads
+# would take repair away from the functional paths.
 set_input_delay {*}$core_clock -max 0 [get_ports test_se]
 set_input_delay {*}$core_clock -min 0 [get_ports test_se]

@@ -12,11 +12,12 @@ source $sdc_dir/clocks.sdc
 # Mode
 # ------------------------------------------------------------------------------
 
-# Scan and memory test are off
+# Scan is off. The MBIST active flag stays free: a register write starts a
+# test and the end of the march drops it, both at the core clock, and it
+# selects the macro inputs, enables the MBIST clock gates and feeds
+# sch_ready, so the paths that it launches are timed here.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_se]
-source $sdc_dir/mbist_flag.sdc
-set_case_analysis $mbist_off $mbist_active
 
 # ------------------------------------------------------------------------------
 # Ports

@@ -17,5 +17,4 @@ if {[llength $mbist_active] != 1} {
 }
 
 set inverted  [expr {[get_property [lindex $mbist_active 0] lib_pin_name] eq "QN"}]
-set mbist_off [expr {$inverted ? 1 : 0}]
 set mbist_on  [expr {$inverted ? 0 : 1}]
