@@ -339,7 +339,10 @@ so that a level above reads each with its corner, and so that rules for
 separate RC corners can be given later without other changes.
 
 The SDC of each mode is the block's own sign-off constraints as read, with
-the ``BUFx4_ASAP7_75t_L`` drivers, the 10 fF loads and the port budgets.
+the ``BUFx4_ASAP7_75t_L`` drivers, the 10 fF loads and the port budgets. The
+func mode leaves the MBIST active flag free, so its SDC and Liberty views
+carry the paths that the flag launches when a test starts or ends, and the
+mbist mode holds the flag at 1.
 Each budget counts from a reference register whose clock arrival is nearest
 the mean arrival of its clock. The constraints are written with all three
 corners loaded, so that this register is the nearest at every corner, not at

@@ -469,12 +469,12 @@ Bank state rules
 An ACT needs its bank closed and a RD or WR needs it open. A PRE to a closed
 bank is legal and leaves the bank closed. Because the DRAM counts the
 precharge period from the last PRE to a bank, ``t_rp`` then counts again from
-that PRE. A PREA closes every bank and is timed as a PRE to each open bank. A REF needs every bank closed with ``t_rp`` met. The
-checker tracks the bank state issued on both slots. No segment leaves a bank
-open, so the state that the scheduler's commands see is the state that its
-own commands made. An ACT to an open bank or a RD or WR to a closed bank from
-the scheduler is a protocol error, and the engine's behaviour after it is not
-defined.
+that PRE. A PREA closes every bank and is timed as a PRE to each open bank. A
+REF needs every bank closed with ``t_rp`` met. The checker tracks the bank
+state issued on both slots. No segment leaves a bank open, so the state that
+the scheduler's commands see is the state that its own commands made. An ACT
+to an open bank or a RD or WR to a closed bank from the scheduler is a
+protocol error, and the engine's behaviour after it is not defined.
 
 Issue order
 -----------
@@ -593,7 +593,8 @@ following table gives the map.
    * - 0x08
      - WR_LAT
      - RW
-     - [7:0] engine write data latency in cycles (17). Minimum 4.
+     - [7:0] engine write data latency in cycles (17). Minimum 4, and a
+       write of a smaller value sets 4.
    * - 0x10 to 0x1E
      - T_RCD to T_RFC
      - RW

@@ -210,17 +210,23 @@ module rrs_copy_buf_tb;
         beats_expected = beats_expected + 128;
 
         // Every latency at the limits and between, with sparse and dense WRs
-        for (round = 0; round < 24; round = round + 1) begin
+        for (round = 0; round < 32; round = round + 1) begin
             case (round)
-                0: lat = 4;
-                1: lat = 5;
-                2: lat = 63;
-                3: lat = 62;
-                4: lat = 2;
-                5: lat = 200;
-                default: lat = 4 + $urandom % 60;
+                0:  lat = 4;
+                1:  lat = 5;
+                2:  lat = 63;
+                3:  lat = 62;
+                4:  lat = 2;
+                5:  lat = 200;
+                6:  lat = 64;
+                7:  lat = 255;
+                8:  lat = 254;
+                9:  lat = 100;
+                10: lat = 128;
+                11: lat = 127;
+                default: lat = (round % 2) ? 4 + $urandom % 252 : 4 + $urandom % 60;
             endcase
-            effective = (lat < 4) ? 4 : (lat > 63) ? 63 : lat;
+            effective = (lat < 4) ? 4 : lat;
             cfg_wr_lat = lat;
             base = $urandom % 256;
             capture(base, 40, round % 2);

@@ -141,7 +141,12 @@ module rrs_epoch_tb;
     logic [63:0] value_one;
     logic [63:0] value_two;
     logic [63:0] value_three;
+    logic [63:0] value_next;
     integer      flips_before;
+    integer      quiet_cycles;
+    integer      urgent_cycles;
+    integer      pull_wait;
+    integer      epoch;
 
     initial begin
         rst = 1'b1;
@@ -238,6 +243,58 @@ module rrs_epoch_tb;
         reset_quiet("reset with a flip");
         answer(value_two, 0);
         expect_flip(value_two, 1'b1, 1, "first value after the abandoned flip");
+
+        // EPOCH_REFS 0 acts as 1
+        rst = 1'b1;
+        cfg_epoch_refs = 16'd0;
+        cfg_unswap_margin = 16'd1;
+        walker_done = 1'b1;
+        repeat (16) @(negedge clk);
+        rst = 1'b0;
+        answer(value_one, 0);
+        expect_flip(value_one, 1'b1, 1, "first value with EPOCH_REFS 0");
+        flips_before = flips;
+        answer(value_two, 0);
+        repeat (3) @(negedge clk);
+        check(refs_left === 16'd1, $sformatf("EPOCH_REFS 0: refs_left %0d before a REF, expected 1", refs_left));
+        check(walker_urgent === 1'b0, "EPOCH_REFS 0: walker_urgent with 1 REF left and margin 1");
+
+        // no flip without a REF, with the source answering every pull
+        urgent_cycles = 0;
+        pull_wait = 0;
+        for (quiet_cycles = 0; quiet_cycles < 2000; quiet_cycles++) begin
+            @(negedge clk);
+            ent_valid = 1'b0;
+            if (ent_pull === 1'b1)
+                pull_wait++;
+            if (pull_wait == 4) begin
+                ent_valid = 1'b1;
+                ent_data = {$urandom, $urandom};
+                pull_wait = 0;
+            end
+            if (walker_urgent !== 1'b0 || refs_left !== 16'd1)
+                urgent_cycles++;
+        end
+        @(negedge clk);
+        ent_valid = 1'b0;
+        check(flips == flips_before, $sformatf("EPOCH_REFS 0: %0d flips in 2000 cycles without a REF", flips - flips_before));
+        check(urgent_cycles == 0, $sformatf("EPOCH_REFS 0: refs_left or walker_urgent wrong in %0d cycles without a REF", urgent_cycles));
+        check(ent_pull === 1'b0 && epoch_key === value_one, "EPOCH_REFS 0: held value used without a REF");
+
+        // one flip per REF
+        value_next = value_two;
+        for (epoch = 2; epoch < 6; epoch++) begin
+            flips_before = flips;
+            refresh(1);
+            expect_flip(value_next, epoch % 2 == 1, epoch, $sformatf("EPOCH_REFS 0, REF %0d", epoch - 1));
+            check(flips == flips_before + 1, $sformatf("EPOCH_REFS 0: %0d flips for REF %0d", flips - flips_before, epoch - 1));
+            value_next = {$urandom, $urandom};
+            answer(value_next, 2);
+            repeat (200) @(negedge clk);
+            check(flips == flips_before + 1, $sformatf("EPOCH_REFS 0: flip after REF %0d without a new REF", epoch - 1));
+            check(refs_left === 16'd1 && walker_urgent === 1'b0,
+                  $sformatf("EPOCH_REFS 0: refs_left %0d, walker_urgent %b at the epoch start", refs_left, walker_urgent));
+        end
 
         if (errors == 0)
             $display("PASS rrs_epoch: %0d checks", checks);

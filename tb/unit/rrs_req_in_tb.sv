@@ -73,7 +73,8 @@ module rrs_req_in_tb;
             bank = request[6:4] * 4 + request[8:7];
             row = request[25:9];
             result = 0;
-            if (hold_bank_valid && (bank == hold_bank || cmd == 5 || cmd == 6))
+            // Reserved codes belong to no bank
+            if (hold_bank_valid && ((cmd >= 1 && cmd <= 4 && bank == hold_bank) || cmd == 5 || cmd == 6))
                 result = 1;
             if (lock_valid && cmd == 1 && bank == lock_bank && (row == lock_row_a || row == lock_row_b))
                 result = 1;
@@ -87,11 +88,24 @@ module rrs_req_in_tb;
         end
     endfunction
 
+    // Codes 1 to 6 three times in four, else a reserved code (0, 7 to 15)
+    function automatic [3:0] random_code();
+        integer pick;
+        begin
+            if ($urandom % 4) begin
+                random_code = 1 + $urandom % 6;
+            end else begin
+                pick = $urandom % 10;
+                random_code = (pick == 0) ? 4'd0 : 6 + pick;
+            end
+        end
+    endfunction
+
     function automatic [79:0] make_request(input integer narrow);
         reg [79:0] request;
         begin
             request = {$urandom, $urandom, $urandom};
-            request[3:0] = $urandom % 8;
+            request[3:0] = random_code();
             if (narrow) begin
                 request[6:4] = $urandom % 2;
                 request[8:7] = $urandom % 2;
@@ -189,12 +203,18 @@ module rrs_req_in_tb;
     integer i;
     integer first_ready;
     integer accepted_before;
+    integer code;
+    integer reserved;
+    integer seen;
+    reg [79:0] probe;
+    integer reserved_checks;
 
     initial begin
         errors = 0;
         next_tag = 0;
         held_cycles = 0;
         moved = 0;
+        reserved_checks = 0;
         rst_async_n = 1'b1;
         lock_row_a = 17'd0;
         lock_row_b = 17'd0;
@@ -268,6 +288,44 @@ module rrs_req_in_tb;
         for (i = 0; i < 6; i = i + 1)
             cycle_check;
 
+        // Every code with the bank field of the held bank (bg 4, ba 3).
+        // Reserved codes pass at once, codes 1 to 6 wait for the release.
+        quiet_controls;
+        for (code = 0; code < 16; code = code + 1) begin
+            hold_bank_valid = 1'b1;
+            hold_bank = 5'd19;
+            sch_valid = 1'b1;
+            sch_req = make_request(0);
+            sch_req[3:0] = code;
+            sch_req[6:4] = 3'd4;
+            sch_req[8:7] = 2'd3;
+            probe = sch_req;
+            seen = 0;
+            cycle_check;
+            sch_valid = 1'b0;
+            for (i = 0; i < 4; i = i + 1) begin
+                cycle_check;
+                if (c1_valid === 1'b1 && c1_req === probe)
+                    seen = 1;
+            end
+            reserved = code == 0 || code >= 7;
+            if (seen != reserved) begin
+                errors = errors + 1;
+                $display("ERROR code %0d to the held bank: in C1 %0d, expected %0d", code, seen, reserved);
+            end
+            hold_bank_valid = 1'b0;
+            for (i = 0; i < 3; i = i + 1) begin
+                cycle_check;
+                if (c1_valid === 1'b1 && c1_req === probe)
+                    seen = 1;
+            end
+            if (!seen) begin
+                errors = errors + 1;
+                $display("ERROR code %0d did not reach C1 after the release", code);
+            end
+            reserved_checks = reserved_checks + 1;
+        end
+
         // The core reset pin drops ready at once
         sch_valid = 1'b0;
         cycle_check;
@@ -291,7 +349,7 @@ module rrs_req_in_tb;
         cycle_check;
 
         if (errors == 0)
-            $display("PASS rrs_req_in: %0d requests in order", moved);
+            $display("PASS rrs_req_in: %0d requests in order, %0d codes to the held bank", moved, reserved_checks);
         else
             $display("FAIL rrs_req_in: %0d errors", errors);
         $finish;

@@ -68,6 +68,7 @@ module rrs_timing_tb;
 
     // Spacings straight from the parameter table, every time in nCK.
     integer model_open [0:31];
+    integer model_activated [0:31];
     integer last_act [0:31];
     integer last_rd [0:31];
     integer last_wr [0:31];
@@ -85,12 +86,15 @@ module rrs_timing_tb;
     integer issued0;
     integer issued1;
     integer same_cycle_pairs;
+    integer closed_pres;
+    integer unused_pres;
 
     task automatic model_reset;
         integer i;
         begin
             for (i = 0; i < 32; i = i + 1) begin
                 model_open[i] = 0;
+                model_activated[i] = 0;
                 last_act[i] = LONG_AGO;
                 last_rd[i] = LONG_AGO;
                 last_wr[i] = LONG_AGO;
@@ -154,9 +158,8 @@ module rrs_timing_tb;
                     if (now - last_rd_any < spacing[13])
                         legal = 0;
                 end
+                // A PRE to a closed bank is legal and restarts t_rp
                 PRE: begin
-                    if (!model_open[bank])
-                        legal = 0;
                     if (now - last_act[bank] < spacing[2])
                         legal = 0;
                     if (now - last_rd[bank] < spacing[3])
@@ -200,6 +203,7 @@ module rrs_timing_tb;
             case (cmd)
                 ACT: begin
                     model_open[bank] = 1;
+                    model_activated[bank] = 1;
                     last_act[bank] = now;
                     last_act_group[group] = now;
                     act_history[3] = act_history[2];
@@ -217,6 +221,10 @@ module rrs_timing_tb;
                     last_wr_group[group] = now;
                 end
                 PRE: begin
+                    if (!model_open[bank])
+                        closed_pres = closed_pres + 1;
+                    if (!model_activated[bank])
+                        unused_pres = unused_pres + 1;
                     model_open[bank] = 0;
                     last_pre[bank] = now;
                 end
@@ -357,6 +365,7 @@ module rrs_timing_tb;
     integer rule_x_cmd;
     integer rule_x_bank;
     integer rule_setup [0:2];
+    integer rule_setup_cmd [0:2];
     integer rule_filler [0:2];
     integer move_group = 0;
     integer move_bank = 0;
@@ -377,6 +386,7 @@ module rrs_timing_tb;
         begin
             for (i = 0; i < 3; i = i + 1) begin
                 rule_setup[i] = -1;
+                rule_setup_cmd[i] = ACT;
                 rule_filler[i] = -1;
             end
             rule_y_bank = 5;
@@ -408,6 +418,13 @@ module rrs_timing_tb;
                 23: begin rule_param = 14; rule_y_cmd = REF;  rule_x_cmd = ACT; end
                 24: begin rule_param = 14; rule_y_cmd = REF;  rule_x_cmd = REF; end
                 25: begin rule_param = 0;  rule_y_cmd = ACT;  rule_filler[0] = 9; rule_x_cmd = RD; end
+
+                // PRE to a closed bank, never activated or closed by PRE or PREA
+                26: begin rule_param = 1;  rule_y_cmd = PRE;  rule_x_cmd = ACT; end
+                27: begin rule_param = 1;  rule_y_cmd = PRE;  rule_x_cmd = REF; end
+                28: begin rule_param = 1;  rule_setup[0] = 5; rule_setup[1] = 5; rule_setup_cmd[1] = PRE;  rule_y_cmd = PRE; rule_x_cmd = ACT; end
+                29: begin rule_param = 1;  rule_setup[0] = 5; rule_setup[1] = 5; rule_setup_cmd[1] = PREA; rule_y_cmd = PRE; rule_x_cmd = ACT; end
+                30: begin rule_param = 1;  rule_setup[0] = 5; rule_setup[1] = 5; rule_setup_cmd[1] = PRE;  rule_y_cmd = PRE; rule_x_cmd = REF; end
                 default: ;
             endcase
             for (i = 0; i < 3; i = i + 1) begin
@@ -419,7 +436,7 @@ module rrs_timing_tb;
         end
     endtask
 
-    localparam integer RULES = 26;
+    localparam integer RULES = 31;
     integer directed_runs;
 
     task automatic run_rule(input integer r, input integer value, input integer y_slot);
@@ -446,10 +463,10 @@ module rrs_timing_tb;
             restart;
             for (i = 0; i < 3; i = i + 1) begin
                 if (rule_setup[i] >= 0) begin
-                    step(1, ACT, rule_setup[i], 1, 0, 0, 0, 0, ok0, ok1);
+                    step(1, rule_setup_cmd[i], rule_setup[i], 1, 0, 0, 0, 0, ok0, ok1);
                     if (!ok0) begin
                         errors = errors + 1;
-                        $display("ERROR rule %0d set-up ACT refused", r);
+                        $display("ERROR rule %0d set-up command %0d refused", r, rule_setup_cmd[i]);
                     end
                 end
             end
@@ -542,7 +559,7 @@ module rrs_timing_tb;
                 roll = $urandom % 10;
                 cand_cmd[slot] = (roll < 4) ? RD : (roll < 7) ? WR : PRE;
             end else
-                cand_cmd[slot] = ACT;
+                cand_cmd[slot] = (($urandom % 5) == 0) ? PRE : ACT;
         end
     endtask
 
@@ -597,6 +614,8 @@ module rrs_timing_tb;
         issued0 = 0;
         issued1 = 0;
         same_cycle_pairs = 0;
+        closed_pres = 0;
+        unused_pres = 0;
         directed_runs = 0;
         rst = 1'b1;
         set_defaults;
@@ -656,7 +675,26 @@ module rrs_timing_tb;
                 move_bank = 0;
             end
         end
+
+        // PRE to a closed bank on each of the 32 banks
+        for (r = 26; r < RULES; r = r + 1) begin
+            load_rule(r);
+            x_home = rule_y_bank;
+            for (k = 0; k < 32; k = k + 1) begin
+                move_group = (k / 4 - x_home / 4 + 8) % 8;
+                move_bank = (k % 4 - x_home % 4 + 4) % 4;
+                for (v = 0; v < 12; v = v + 1) begin
+                    run_rule(r, values[v], 0);
+                    run_rule(r, values[v], 1);
+                end
+            end
+            move_group = 0;
+            move_bank = 0;
+        end
         $display("every bank: %0d runs, errors so far %0d", directed_runs, errors);
+        $display("directed PRE to a closed bank: %0d issued, %0d to a bank not activated since reset", closed_pres, unused_pres);
+        closed_pres = 0;
+        unused_pres = 0;
 
         set_defaults;
         restart;
@@ -673,6 +711,13 @@ module rrs_timing_tb;
             run_random(2500);
         end
         $display("random: issued %0d/%0d, same-cycle pairs %0d, errors so far %0d", issued0, issued1, same_cycle_pairs, errors);
+        $display("random PRE to a closed bank: %0d issued, %0d to a bank not activated since reset", closed_pres, unused_pres);
+
+        // Coverage of the closed-bank PRE
+        if (closed_pres < 1000 || unused_pres < 100) begin
+            errors = errors + 1;
+            $display("ERROR too few PREs to closed banks");
+        end
 
         if (errors == 0)
             $display("PASS rrs_timing: %0d checks", checks);
