@@ -71,13 +71,13 @@
       "+test=swap,claim_queue_slot",
       "+test=capacity",
       "+test=epoch,walker_moved_resident",
-      "+test=regs,mbist",
+      "+test=regs,mbist,mbist_pin_reset",
       "+test=reset_core",
       "+test=reset_reg,resets_min",
-      "+test=timing,slot1_earliest_issue",
-      "+test=stall",
-      "+test=tracker_dropped_act",
-      "+test=reg_w1c_repeat"
+      "+test=timing,slot1_earliest_issue,pre_closed_bank,closed_bank_row",
+      "+test=stall,reserved_code_hold",
+      "+test=tracker_dropped_act,epoch_refs_zero,walker_urgent_first",
+      "+test=reg_w1c_repeat,wr_lat_high"
     ]
   },
   "spec": "doc/spec.rst",

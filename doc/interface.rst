@@ -651,7 +651,8 @@ idle after its clear walk and before its first accepted request. A start at
 any other time, including during the clear walk, is ignored and sets
 STATUS.mbist_rejected. A start while a test runs is ignored without a flag.
 From the pin, a start is therefore given at least 300 ``clk`` cycles after
-``rst_n`` is released.
+``rst_n`` is released. A core reset does not clear the pin's synchronizer, so
+a pin held high through a reset shows no rising edge at the release.
 
 While the test runs, ``sch_ready`` is low, STATUS.mbist_running is high and
 ``test_mbist_done`` is low. At the end, MISR0 to MISR12, MBIST_FAIL,

@@ -487,8 +487,10 @@ After a flip every valid entry of the previous epoch is to be restored. The
 walker scans the RIT words in maintenance cycles and unswaps each pair it
 finds, using the entry's partner to locate the other direction. It runs when
 no swap request waits, and ahead of new swaps while a swap is deferred or when
-the REFs left in the epoch fall below ``unswap_margin``. STATUS.walker_busy is
-high while previous-epoch entries remain.
+the REFs left in the epoch fall below ``unswap_margin``. In those two cases no
+new swap starts until STATUS.walker_busy falls, which includes the walker's
+scan for its next pair and its last scan. STATUS.walker_busy is high while
+previous-epoch entries remain.
 
 The scan reads set index s of both hashes together, in increasing order, and
 after a find it reads the same index again. Swaps that run while the walker

@@ -177,6 +177,15 @@ package rrs_tb_pkg;
     return t;
   endfunction
 
+  // Fastest timing that the engine's segments allow
+  function automatic timing_t timing_fast();
+    timing_t t;
+    t.t_rcd = 4;   t.t_rp = 4;      t.t_ras = 8;      t.t_rtp = 4;     t.t_wrp = 24;
+    t.t_rrd_s = 4; t.t_rrd_l = 4;   t.t_faw = 16;     t.t_ccd_s = 8;   t.t_ccd_l = 8;
+    t.t_ccd_l_wr = 8; t.t_wtr_s = 8; t.t_wtr_l = 8;   t.t_rtw = 8;     t.t_rfc = 40;
+    return t;
+  endfunction
+
   timing_t cfg_timing = timing_reset();
   int      cfg_wr_lat = 17;
   int      cfg_hazard_cycles = 24;

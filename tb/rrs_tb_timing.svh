@@ -155,11 +155,11 @@ class rrs_tb_timing;
         last_wr[b] = now;
         last_wr_group[g] = now;
       end
+      // The DRAM counts t_rp from the last PRE to a bank, so a PRE to a
+      // closed bank restarts it
       CMD_PRE: begin
-        if (open[b]) begin
-          open[b] = 0;
-          last_pre[b] = now;
-        end
+        open[b] = 0;
+        last_pre[b] = now;
       end
       CMD_PREA: begin
         for (int ob = 0; ob < 32; ob++)

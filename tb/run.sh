@@ -5,7 +5,7 @@
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${RRS_TB_BUILD:-$root/build/tb}
 mkdir -p "$build"
 cd "$root"
 
@@ -38,8 +38,9 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --threads 1 \
 }
 
 # the runs of design.json, each list run in one simulation
-runs="workload latency swap,claim_queue_slot capacity epoch,walker_moved_resident regs,mbist reset_core
-  reset_reg,resets_min timing,slot1_earliest_issue stall tracker_dropped_act reg_w1c_repeat"
+runs=${RRS_TB_RUNS:-"workload latency swap,claim_queue_slot capacity epoch,walker_moved_resident
+  regs,mbist,mbist_pin_reset reset_core reset_reg,resets_min timing,slot1_earliest_issue,pre_closed_bank,closed_bank_row
+  stall,reserved_code_hold tracker_dropped_act,epoch_refs_zero,walker_urgent_first reg_w1c_repeat,wr_lat_high"}
 
 passed=0
 failed=0

@@ -472,6 +472,8 @@ module sparrow_rrs_tb;
   endtask
 
   `include "sparrow_rrs_tb_runs.svh"
+  `include "rrs_tb_runs_banks.svh"
+  `include "rrs_tb_runs_engine.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection
@@ -500,6 +502,13 @@ module sparrow_rrs_tb;
       "slot1_earliest_issue":  run_slot1_earliest_issue();
       "walker_moved_resident": run_walker_moved_resident();
       "claim_queue_slot":      run_claim_queue_slot();
+      "pre_closed_bank":       run_pre_closed_bank();
+      "closed_bank_row":       run_closed_bank_row();
+      "reserved_code_hold":    run_reserved_code_hold();
+      "epoch_refs_zero":       run_epoch_refs_zero();
+      "wr_lat_high":           run_wr_lat_high();
+      "walker_urgent_first":   run_walker_urgent_first();
+      "mbist_pin_reset":       run_mbist_pin_reset();
       default: fail($sformatf("unknown run %s", name));
     endcase
     end_run(name);

@@ -106,6 +106,18 @@ module rrs_bank_table_tb;
         end
     endtask
 
+    // Pipeline stages empty, as a reset leaves them
+    task automatic clear_stages;
+        begin
+            c2_valid = 1'b0;
+            c3_valid = 1'b0;
+            c3_sweep = 1'b0;
+            c4_valid = 1'b0;
+            c3_load = 1'b0;
+            c3_advance = 1'b0;
+        end
+    endtask
+
     initial begin
         errors = 0;
         row_checks = 0;
@@ -116,12 +128,7 @@ module rrs_bank_table_tb;
         reset_sweeps = 0;
         midrun = 1'b0;
         rst = 1'b1;
-        c2_valid = 1'b0;
-        c3_valid = 1'b0;
-        c3_sweep = 1'b0;
-        c4_valid = 1'b0;
-        c3_load = 1'b0;
-        c3_advance = 1'b0;
+        clear_stages;
         model_reset;
         new_c2;
         @(posedge clk);
@@ -144,12 +151,7 @@ module rrs_bank_table_tb;
                     $display("ERROR only %0d banks hold a row other than 0 before the core reset", rows_set);
                 end
                 rst = 1'b1;
-                c2_valid = 1'b0;
-                c3_valid = 1'b0;
-                c3_sweep = 1'b0;
-                c4_valid = 1'b0;
-                c3_load = 1'b0;
-                c3_advance = 1'b0;
+                clear_stages;
                 repeat (16) @(posedge clk);
                 #1;
                 rst = 1'b0;

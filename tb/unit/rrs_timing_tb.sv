@@ -605,8 +605,23 @@ module rrs_timing_tb;
     integer v;
     integer k;
     integer seed_round;
-    integer x_home;
     integer values [0:19];
+
+    // A rule at 12 spacings on both slots, with the moved bank on each of the 32
+    task automatic run_rule_every_bank(input integer r, input integer home);
+        integer bank;
+        integer spacing;
+        for (bank = 0; bank < 32; bank = bank + 1) begin
+            move_group = (bank / 4 - home / 4 + 8) % 8;
+            move_bank = (bank % 4 - home % 4 + 4) % 4;
+            for (spacing = 0; spacing < 12; spacing = spacing + 1) begin
+                run_rule(r, values[spacing], 0);
+                run_rule(r, values[spacing], 1);
+            end
+        end
+        move_group = 0;
+        move_bank = 0;
+    endtask
 
     initial begin
         errors = 0;
@@ -662,34 +677,14 @@ module rrs_timing_tb;
         for (r = 12; r < 23; r = r + 1) begin
             if (r != 14) begin
                 load_rule(r);
-                x_home = rule_x_bank;
-                for (k = 0; k < 32; k = k + 1) begin
-                    move_group = (k / 4 - x_home / 4 + 8) % 8;
-                    move_bank = (k % 4 - x_home % 4 + 4) % 4;
-                    for (v = 0; v < 12; v = v + 1) begin
-                        run_rule(r, values[v], 0);
-                        run_rule(r, values[v], 1);
-                    end
-                end
-                move_group = 0;
-                move_bank = 0;
+                run_rule_every_bank(r, rule_x_bank);
             end
         end
 
         // PRE to a closed bank on each of the 32 banks
         for (r = 26; r < RULES; r = r + 1) begin
             load_rule(r);
-            x_home = rule_y_bank;
-            for (k = 0; k < 32; k = k + 1) begin
-                move_group = (k / 4 - x_home / 4 + 8) % 8;
-                move_bank = (k % 4 - x_home % 4 + 4) % 4;
-                for (v = 0; v < 12; v = v + 1) begin
-                    run_rule(r, values[v], 0);
-                    run_rule(r, values[v], 1);
-                end
-            end
-            move_group = 0;
-            move_bank = 0;
+            run_rule_every_bank(r, rule_y_bank);
         end
         $display("every bank: %0d runs, errors so far %0d", directed_runs, errors);
         $display("directed PRE to a closed bank: %0d issued, %0d to a bank not activated since reset", closed_pres, unused_pres);
