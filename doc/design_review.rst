@@ -495,9 +495,9 @@ it with the stimulus that run needs.
        ``t_wtr_l``
      - ``make unit``: ``rrs_timing_tb`` runs its rules between banks with
        the second command moved to each of the 32 banks, at 0 to 11 nCK
-     - Fails on the mutant in 36 of the 7,680 new directed runs (WR to RD
-       at banks 25 and 29, and at 28 and 29) and in 4 random checks.
-       Passes on the RTL (330,570 checks)
+     - Fails on the mutant in 36 directed runs (WR to RD at banks 25 and
+       29, and at 28 and 29) and in 5 random checks. Passes on the RTL
+       (376,482 checks)
      - ``+test=slot1_earliest_issue`` with its copy in bank 29 instead of
        bank 3, beside forwarded WRs to a bank of another group at a
        ``t_wtr_s`` above 2 nCK, as in its 12 nCK copy. The monitor then

@@ -141,14 +141,14 @@ formal` and, for the protocol models, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed'; 21 min 34 s for a fresh clone of commit beb03f8 on a new machine, beside run r15's synthesis to global routing (45 min 12 s when run one after the other, on an earlier commit) |
-| `make sim` | builds the testbench with Verilator and runs all twelve runs |
+| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, each constraint check also failing on its two bad inputs (a name that matches nothing, unconstrained endpoints), then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed'; 21 min 34 s for a fresh clone of commit beb03f8 on a new machine, beside run r15's synthesis to global routing (45 min 12 s when run one after the other, on an earlier commit) |
+| `make sim` | builds the testbench with Verilator and runs its 24 runs in sign-off's twelve lists |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window, sequencer, timing checker, epoch control, input buffer, bank table, hash, copy buffer, tracker and RIT, the directed tracker retry and register write tests, and the threshold-to-claim bench |
 | `make claim-time` | the longest time from a row's threshold to its claim against the specification's bound, and its failing cases (also in `make unit`, about 2 minutes) |
 | `make formal` | the k-induction proof that the unswap walker offers the scan result of its last scan-state cycle, and the equivalence proof that the swap sequencer ignores the walker's pair while unswap_valid is low, each with a bad input that it must reject (under 10 s) |
 | `make place` | synthesis, floorplan, power grid, pins, scan and placement into build/flow |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the clock tree, global routing, detailed routing with fill cells, repair of slew, load, setup and hold on the extracted routed database with routing of the changed nets only, in up to `ECO_ROUNDS` rounds (default 3; a round after the first runs only if the routed design misses setup, hold, slew or load, and repairs setup only by threshold-voltage swaps and sizing, so that its nets keep their extracted wires; a round of swaps alone makes them again on its start database and needs no router), each followed by the route fix for patches on supply shapes (`ECO=0` skips it), the final database and the GDS, each from the stage before |
-| `make signoff` | everything to the GDS, then the project's own checks (`make own-checks`) and the whole `signoff run` (`make signoff-run`, with `SIGNOFF_ARGS=--record` to renew runs/signoff.csv), then the IR ECO and its own sign-off, and the before-and-after IR table and maps, then the hand-off views and the MBIST netlist simulation from the ECO's final database (`make handoff`) |
+| `make signoff` | everything to the GDS, then the whole `signoff run` (`make signoff-run`, with `SIGNOFF_ARGS=--record` to renew runs/signoff.csv) with the project's own checks (`make own-checks`) one at a time beside it, then the IR ECO, then its own sign-off with the hand-off views and the MBIST netlist simulation from the ECO's final database (`make handoff`) beside it, then the before-and-after IR table and maps |
 | `make ir-eco`, `make signoff-eco`, `make ir-report` | the IR ECO (eco/ir_eco.tcl) on a copy of the final database, led by the closed design's sign-off drop maps, then, if its routed design misses, a round of the repair after routing that inserts hold buffers alone (named `ir_eco_hold_`) and routes them, to its own final database and GDS in build/flow/results/asap7/sparrow_rrs/ir_eco; its sign-off (signoff/sparrow_rrs_eco.toml); the table of each rail's drop before and after with the drop maps in build/ir_report |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of each mode) of the final database into build/views; `FINAL_DB` and `FINAL_GDS` name another database, such as the ECO's |
 | `make model` | the two Murphi models and their planted faults (about 8 minutes, outside CI) |
