@@ -9,20 +9,38 @@ same bank, copying both rows through its own buffer on a second command
 slot. At each epoch the previous epoch's pairs are swapped back. The block
 is one flat ASAP7 design at 1.0 GHz with 13 SRAM macros.
 
-**Release 1.0 is commit 820a83c.** Its figures come from run r14
+**Release 1.0 is commit 820a83c**, and its figures below come from run r14
 (runs/r14_release.rst), `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`
-in a fresh clone of that commit. The stages from synthesis to the closed
-design's GDS were carried in r14 from run r13 (runs/r13_release.rst), the
-same command from an empty build folder on commit 0f830be, whose flow
-inputs are the same byte for byte; everything after the GDS ran anew in
-r14. The commits after 820a83c change only the run records, the documents,
-the README and the project's own rows of `signoff/pending`. Run r15
-(runs/r15_empty_build.rst) ran the same command once more, on commit
-beb03f8 (flow inputs as release 1.0) from an empty build folder on a new
-machine, every stage in one run: both sign-off runs, the own checks and the IR
-table gave r13's and r14's figures, and `--record` left runs/signoff.csv
-unchanged. The views and March C- on the post-ECO netlist passed; the
-last step of its hand-off had not ended when this README was written.
+in a fresh clone of that commit, whose stages to the closed design's GDS
+were carried from run r13 (runs/r13_release.rst) with the same flow
+inputs. Run r15 (runs/r15_empty_build.rst) repeated the same command on
+commit beb03f8 from an empty build folder on a new machine with the same
+figures.
+
+**The RTL has changed since release 1.0** (commit e0b4882), so the release's
+layout and figures are not those of the current RTL:
+- a PRE to a closed bank is issued (in release 1.0 it stopped the issue
+  stage, and with it the rank, for good), and `t_rp` counts again from it;
+- a bank without an ACT since reset reports row 0;
+- EPOCH_REFS 0 acts as 1 (no flip without a REF);
+- reserved command codes are not held by a running segment's bank;
+- the write data schedule serves every WR_LAT from 4 to 255 (it stopped
+  at 63);
+- an urgent walker holds new swaps until no previous-epoch pair is left;
+- `test_mbist` held high through a core reset starts no test and sets no
+  STATUS.mbist_rejected.
+
+The func mode's constraints now leave the MBIST active flag free, so its
+paths are timed at 1.0 GHz and appear in the func hand-off views, and CI
+runs the constraint check's bad inputs. Each RTL change has a bench run
+that fails on the release RTL and passes on the current one (commit
+f0370d4, doc/design_review.rst and runs/r16_mended_rtl.rst), and `signoff
+run --only design,bench,coverage,mutants` passes on the current sources.
+
+**Run r16** (runs/r16_mended_rtl.rst) lays out the current RTL with `make
+signoff` from an empty build folder. At this README's commit it had
+routed the design and was in the repair after routing; no sign-off figure
+of the current RTL's layout exists yet.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -32,6 +50,12 @@ hazard window and timing checker green, sequencer yellow, copy path
 purple, other logic teal.
 
 ## Signed off and open
+
+The current RTL is **not signed off**: its layout and both sign-off runs
+are run r16's, which had not ended when this README was written
+(it was in the repair after routing). No ECO script or patch is tied to release 1.0's layout:
+the IR ECO (eco/) and the route fix read each run's own drop maps and
+database, so the new layout runs them as they are.
 
 Release 1.0 is **not signed off**. Both sign-off runs of r14 end **SIGNOFF
 OPEN** with one open item, the workload goal of 1,000 requests per 1,000
@@ -62,6 +86,11 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
+- Layout and sign-off of the current RTL: run r16 (see above).
+- A PRE to a closed bank or a PREA can leave within `t_rfc` of a REF,
+  because the timing checker, as the Interface Specification's table
+  states, spaces only ACT and REF after a REF, while DDR5 allows no other
+  command there. Found by reading the RTL and not run (ref_to_precharge).
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
@@ -106,7 +135,8 @@ Open, each with its row, figures and attempts in `signoff/pending`:
 
 Each figure names its run. Run r14 is `make signoff` on release 1.0
 (commit 820a83c); its closed design is run r13's (commit 0f830be), carried
-by the stages' stamps.
+by the stages' stamps. These figures belong to the release RTL, not to the
+current one, except the testbench row, which is the current sources'.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -128,7 +158,7 @@ by the stages' stamps.
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 4,016 (median 4,054) over 500 seeds (open) | `python3 model/rrs_ref.py fill --seeds 500 --policy move-chain` |
 | Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis; 93,016 standard cells in the closed design, 93,064 after the ECO | `signoff` synth_cells and placed_cells, `make check-vt`, r14 |
-| Testbench runs | all pass | bench 16 of 16, gate simulation 24 of 24, coverage pass, mutants pass (28 of 30 caught, 18 of 20 in control logic; of the survivors 2, 27, 91 and 96, three fail unit benches and one is bounded by a proof over two units) | `signoff`, r14; `make unit`, `make formal` |
+| Testbench runs | all pass | current sources (commit f0370d4): bench 16 of 16 (24 runs in 12 lists), coverage pass, mutants pass (28 of 30 caught, 18 of 20 in control logic; of the survivors 2, 27, 91 and 96, three fail unit benches and one is bounded by a proof over two units), `make unit` and `make formal` pass; gate simulation 24 of 24 on release 1.0's netlist (r14) | `signoff run --only design,bench,coverage,mutants`, r16; `make unit`, `make formal`; `signoff` gatesim, r14 |
 | MBIST on the final netlist | every macro passes, flags and signatures as the reference model | met: fault-free, every flag 0 and every MISR 0x9983F49E from the register port and from `test_mbist`; a stuck-at cell in macro 6 gives macro 6's flag alone and MISR 0x8D7D2FB1, as the reference model | `make mbist-netlist` on the ECO's database, r14 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode | built from the ECO's final database; `make check-views` passes and rejects its three bad inputs | `make views` and `make check-views`, r14 |
 
