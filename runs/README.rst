@@ -172,6 +172,18 @@ given once the run reaches the stage that judges them.
      - 0
      - sign-off routing, DRC and LVS clean before and after the ECO
      - as r13
+   * - r16
+     - e0b4882 (flow inputs; ``make signoff`` in the checkout from an empty
+       build folder, the mended RTL)
+     - detailed routing clean at pass 6; the repair after routing running
+       when this table was written
+     - extracted before the repair: -4.47 / not read
+     - not read
+     - +0.57 ps before the repair (extracted)
+     - 0 (global route)
+     - 0 router violations after pass 6
+     - 37,146 (synthesis, 87,963 cells)
+
 
 2. Records
 ==========
@@ -213,6 +225,10 @@ given once the run reaches the stage that judges them.
 - ``r15_empty_build.rst``: ``make signoff`` from an empty build folder on
   a new machine, every stage in one run, with its stage times and CI
   beside it.
+- ``r16_mended_rtl.rst``: ``make signoff`` of the mended RTL (PRE to a
+  closed bank, row 0 after reset, EPOCH_REFS 0, reserved codes, WR_LAT to
+  255, urgent walker, MBIST pin through a reset) from an empty build
+  folder.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same
