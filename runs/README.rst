@@ -175,14 +175,15 @@ given once the run reaches the stage that judges them.
    * - r16
      - e0b4882 (flow inputs; ``make signoff`` in the checkout from an empty
        build folder, the mended RTL)
-     - detailed routing clean at pass 6; the repair after routing running
-       when this table was written
-     - extracted before the repair: -4.47 / not read
-     - not read
-     - +0.57 ps before the repair (extracted)
+     - closed design's GDS (5 h 27 min); its sign-off running when this
+       table was written
+     - flow report, extracted: -4.47 before the repair, +12.83 after it
+       (func)
+     - 0 after the repair
+     - +0.57 ps before the repair, +5.32 after it (flow report, extracted)
      - 0 (global route)
-     - 0 router violations after pass 6
-     - 37,146 (synthesis, 87,963 cells)
+     - 0 router violations (flow and repair routers)
+     - 37,146 (synthesis, 87,963 cells; 92,655 standard cells placed)
 
 
 2. Records

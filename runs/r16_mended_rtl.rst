@@ -103,9 +103,27 @@ hold +0.57 ps. Round 1 buffered 12 nets for slew or load, repaired 63
 setup endpoints and 4 hold endpoints (4 hold buffers), swapped 48 cells to
 another flavor, and sent 245 nets to the router.
 
-The first round's router was still running at 03:30, 1 h 15 min after
-the round's start (r15's whole round: 31 min 49 s), at 35.6 GB; this
-record is continued as the run goes on.
+.. list-table::
+   :header-rows: 1
+
+   * - Round (ends at, UTC)
+     - Router
+     - After the router, extracted
+   * - 1 (04:10:54)
+     - 1 h 50 min, 1,876, 267, 218 and 0 violations, up to 35.6 GB (r15:
+       31 min 49 s); no router patch on a supply shape
+     - setup +12.83 ps, hold +5.32 ps
+   * - 2 (04:20:55) and 3 (04:31:33)
+     - not run: the routed design meets setup, hold, slew and load
+     - as round 1
+
+Rounds 2 and 3 found nothing to repair, yet each extracted the design
+twice (about 5 minutes each time), so 20 minutes went on rounds without a
+change. The final database was written at 04:32:05 and the GDS at
+04:41:59, 5 h 26 min 42 s after the start (r15: 3 h 5 min 6 s). The
+routers took most of the difference: the flow's ran beside the bench
+builds and the functional sign-off groups, and the repair's first router
+needed two passes of about 40 minutes each on this layout.
 
 4. CI constraint check on its bad inputs
 ========================================
@@ -117,3 +135,19 @@ the router) failed each bad input on its own finding, as required:
 
     ci_checks: [WARNING STA-0366] port 'sch_grant' not found.
     ci_checks: unconstrained endpoint phy_cmd0[0]
+
+5. Own checks and the closed design's sign-off
+==============================================
+
+The own checks and ``signoff run signoff/sparrow_rrs.toml -j 6 --record``
+started at 04:41:59, side by side. First results of the own checks: SLVT
+6.28% of cells (5,819 of 92,655), bumps and scan chains (17 chains,
+14,449 scan flops) pass, and every bad input fails. The clock-tree check
+fails at SS as on release 1.0 (pending row clock_tree):
+
+::
+
+    FAIL clk at SS: insertion 429.6 ps (limit 350), skew 131.5 ps (limit 80), extracted parasitics
+    PASS clk_reg at SS: insertion 141.7 ps (limit 350), skew 23.1 ps (limit 80), extracted parasitics
+
+The sign-off run had not ended when this part of the record was written.

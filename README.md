@@ -39,8 +39,11 @@ run --only design,bench,coverage,mutants` passes on the current sources.
 
 **Run r16** (runs/r16_mended_rtl.rst) lays out the current RTL with `make
 signoff` from an empty build folder. At this README's commit it had
-routed the design and was in the repair after routing; no sign-off figure
-of the current RTL's layout exists yet.
+written the closed design's GDS (5 h 27 min after its start; setup +12.83
+ps and hold +5.32 ps on the flow's extracted report, routing clean) and
+was running the closed design's sign-off and the own checks; no sign-off
+verdict of the current RTL's layout exists yet, and the IR ECO, its
+sign-off and the hand-off of the new layout have not run.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -53,7 +56,7 @@ purple, other logic teal.
 
 The current RTL is **not signed off**: its layout and both sign-off runs
 are run r16's, which had not ended when this README was written
-(it was in the repair after routing). No ECO script or patch is tied to release 1.0's layout:
+(it was in the closed design's sign-off). No ECO script or patch is tied to release 1.0's layout:
 the IR ECO (eco/) and the route fix read each run's own drop maps and
 database, so the new layout runs them as they are.
 
