@@ -107,9 +107,12 @@ Open, each with its row, figures and attempts in `signoff/pending`:
   and the ECO's hold round run only when the routed design misses, and a
   round of flavor swaps alone needs no router (runs/r13_release.rst,
   section 2); the sign-off runs of the closed design and of the ECO wait
-  for their databases. The own checks (about 10 min) and the hand-off
-  (about 20 min) still run one after the other with the sign-off runs,
-  not beside them.
+  for their databases. The own checks and the hand-off now run beside
+  the sign-off runs (from commit e0b4882; not yet timed through a whole
+  run). On run r16 the repair's rounds 2 and 3 found nothing to repair
+  and still extracted the design twice each, about 20 minutes that a
+  round without a change need not spend (not changed, since it is an
+  input of the repair stage of the running layout).
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
   310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
   ps at SS on the closed design, before the ECO spread the clock buffers
