@@ -150,4 +150,12 @@ fails at SS as on release 1.0 (pending row clock_tree):
     FAIL clk at SS: insertion 429.6 ps (limit 350), skew 131.5 ps (limit 80), extracted parasitics
     PASS clk_reg at SS: insertion 141.7 ps (limit 350), skew 23.1 ps (limit 80), extracted parasitics
 
-The sign-off run had not ended when this part of the record was written.
+So far ``signoff`` passed lock, rebuilt, size, placement, structure,
+design, grid and lvs (7 of 7). The run had not ended when this part of
+the record was written.
+
+.. image:: r16_layout_closed.png
+
+The closed design's final database, drawn by ``scripts/layout_png.py``
+(macros dark grey, tracker red, RIT blue, hazard window and timing checker
+green, sequencer yellow, copy path purple, other logic teal).
