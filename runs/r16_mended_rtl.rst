@@ -159,3 +159,14 @@ the record was written.
 The closed design's final database, drawn by ``scripts/layout_png.py``
 (macros dark grey, tracker red, RIT blue, hazard window and timing checker
 green, sequencer yellow, copy path purple, other logic teal).
+
+6. CI
+=====
+
+``.ci/run`` in a fresh clone of commit 06ebf42, with an empty HOME, a bare
+environment (``env -i`` with PATH alone) and at a lower priority (nice 5),
+beside this run's own checks and sign-off run, passed in 78 min 25 s
+(04:42:41 to 06:01), ending '8 passed, 0 failed'. It ran the new bench
+runs, the constraint check's two bad inputs and the rest of ``make ci``.
+Sharing the machine with the sign-off run's own builds and mutants made
+it slower than r15's 21 min 34 s.
