@@ -151,7 +151,8 @@ fails at SS as on release 1.0 (pending row clock_tree):
     PASS clk_reg at SS: insertion 141.7 ps (limit 350), skew 23.1 ps (limit 80), extracted parasitics
 
 So far ``signoff`` passed lock, rebuilt, size, placement, structure,
-design, grid and lvs (7 of 7). The run had not ended when this part of
+design, grid, lvs (7 of 7), equiv and crossings. The run had not ended
+when this part of
 the record was written.
 
 .. image:: r16_layout_closed.png
