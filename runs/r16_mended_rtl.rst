@@ -152,8 +152,7 @@ fails at SS as on release 1.0 (pending row clock_tree):
 
 So far ``signoff`` passed lock, rebuilt, size, placement, structure,
 design, grid, lvs (7 of 7), equiv and crossings. The run had not ended
-when this part of
-the record was written.
+when this part of the record was written.
 
 .. image:: r16_layout_closed.png
 
