@@ -151,8 +151,11 @@ fails at SS as on release 1.0 (pending row clock_tree):
     PASS clk_reg at SS: insertion 141.7 ps (limit 350), skew 23.1 ps (limit 80), extracted parasitics
 
 So far ``signoff`` passed lock, rebuilt, size, placement, structure,
-design, grid, lvs (7 of 7), equiv and crossings. The run had not ended
-when this part of the record was written.
+design, grid, lvs (7 of 7), equiv, crossings, coverage, electrical (19
+of 19), parasitics, corners, slack (60 of 60, every mode and corner, the
+func mode with the MBIST active flag free) and macros, by 06:35. The run
+had not ended when this part of the record was written, so its verdict
+and figures are not recorded here.
 
 .. image:: r16_layout_closed.png
 
