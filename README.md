@@ -43,7 +43,7 @@ written the closed design's GDS (5 h 27 min after its start; setup +12.83
 ps and hold +5.32 ps on the flow's extracted report, routing clean) and
 was running the closed design's sign-off and the own checks. By 06:35
 that run had passed slack (60 of 60, every mode and corner, with the
-MBIST active flag free in func), electrical, LVS and 14 other groups; its
+MBIST active flag free in func), electrical, LVS and 13 other groups; its
 verdict was not yet written, so no sign-off verdict of the current RTL's
 layout exists yet, and the IR ECO, its
 sign-off and the hand-off of the new layout have not run.
