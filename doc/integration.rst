@@ -294,8 +294,11 @@ Ports                                   Reason
 ``reg_wdata[31:19]``                    not read, above the widest writable field
 ======================================  ==========================================
 
-Note that no view times a change of ``test_se`` between shift and capture,
-because every mode holds it constant. ``rst_n``, ``rst_reg_n`` and
+No sign-off mode times a change of ``test_se`` between shift and capture,
+because the shift mode holds it at 1 and the func and mbist modes at 0. Only
+the flow's own constraints time its edges, at the core clock with no input
+delay, so the hand-off SDC gives it no budget, and the chip's scan-enable
+distribution must be timed at the chip level. ``rst_n``, ``rst_reg_n`` and
 ``test_mbist`` carry a setup arc from the block's one-cycle bound on
 asynchronous inputs and no hold arc. The supply pins appear as plain input
 pins without ``pg_pin`` groups, as OpenSTA writes them, and the LEF marks

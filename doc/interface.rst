@@ -307,13 +307,15 @@ in the pass-through field.
 Outstanding requests
 --------------------
 
-A request is outstanding in the cycles after the edge that accepts it and
-before the cycle in which it is shown on ``phy_cmd0``, which is 4 cycles at
-the minimum latency. A RD or WR is also outstanding for ``hazard_cycles``
-cycles (register HAZARD_CYCLES) from the cycle in which it is shown. ACT, PRE,
-PREA, REF and reserved commands stop being outstanding when they are shown.
-``HAZARD_DEPTH`` is the largest number of outstanding requests. It is a
-parameter of the RTL from 16 to 48, planned at 32.
+A request is outstanding from the edge at which it leaves the 2-entry input
+buffer (section 5.5) until the cycle in which it is shown on ``phy_cmd0``,
+which is 4 cycles at the minimum latency. A RD or WR is also outstanding for
+``hazard_cycles`` cycles (register HAZARD_CYCLES) from the cycle in which it
+is shown. ACT, PRE, PREA, REF and reserved commands stop being outstanding
+when they are shown. ``HAZARD_DEPTH`` is a parameter of the RTL from 16 to 48,
+planned at 32. Full rate holds with up to ``HAZARD_DEPTH`` requests
+outstanding. At most ``HAZARD_DEPTH`` + 1 requests are outstanding, and up to
+2 more accepted requests wait in the input buffer.
 
 ``hazard_cycles`` must cover the read or write
 latency, the burst and the PHY's delay of a forwarded RD or WR. It must also
@@ -339,7 +341,7 @@ c. It is an ACT to the bank of a claimed pair whose next segment has waited
    the claim or from the previous segment's PRE. The hold ends when that
    segment starts. RD, WR and PRE to the bank still flow, so the
    bank closes.
-d. The number of outstanding requests has reached ``HAZARD_DEPTH``.
+d. The number of outstanding requests has reached ``HAZARD_DEPTH`` + 1.
 e. It is an ACT, and the request that left the input in the previous cycle
    was also an ACT. This hold lasts one cycle. Two ACTs are at least 8 nCK
    apart at the DRAM, so it delays only ACTs that would wait for the timing
@@ -360,7 +362,7 @@ following conditions hold:
 
 * the engine is out of reset and its clear walk has ended, and MBIST is not
   running,
-* at most ``HAZARD_DEPTH`` minus 2 requests are outstanding,
+* at most ``HAZARD_DEPTH`` requests are outstanding,
 * no request goes to the bank of a running segment,
 * no ACT goes to a row of a claimed pair or, under hold (c), to that pair's
   bank,
@@ -372,7 +374,7 @@ A testbench can assert that ``sch_ready`` is high in cycle t+1 whenever all
 five conditions held in cycle ``t`` and no two ACTs were accepted in
 consecutive cycles. At the reset timing values at most 16 requests are outstanding at
 full rate (4 in the pipeline and 12 RD or WR within ``hazard_cycles``, one
-every 2 cycles), so ``HAZARD_DEPTH`` must be at least 18 for full rate to
+every 2 cycles), so ``HAZARD_DEPTH`` must be at least 16 for full rate to
 hold. The Sparrow-RRS Design Specification derives this figure in its section
 on sizes and margins.
 
@@ -400,8 +402,9 @@ Segment  Row       CAS commands                                 Buffer words
 =======  ========  ===========================================  ==============
 
 The copy moves 1,024 beats in all. A segment starts only in a cycle in which
-bank ``b`` is closed with ``t_rp`` met and no request to bank ``b`` is
-outstanding. In segments 2 and 5 the first WR is
+bank ``b`` is closed with ``t_rp`` met, no request to bank ``b`` is
+outstanding, the read beats of the segment before it are in the copy buffer
+and its write beats have left. In segments 2 and 5 the first WR is
 shown on ``phy_cmd1`` no earlier than ``t_rtw`` after the last RD and no
 earlier than ``hazard_cycles`` cycles after the last RD, because every read
 beat must be in the single-port copy buffer before write data are read from
@@ -460,16 +463,14 @@ T_CCD_L_WR   0x1A   WR to WR, same bank group                                 40
 T_WTR_S      0x1B   WR to RD, other bank group (CWL + BL/2 + tWTR_S)          82
 T_WTR_L      0x1C   WR to RD, same bank group (CWL + BL/2 + tWTR_L)           112
 T_RTW        0x1D   RD to WR, any bank                                        16
-T_RFC        0x1E   REF to ACT or REF                                         1180
+T_RFC        0x1E   REF to any command                                        1180
 ===========  =====  ========================================================  =========
 
 Bank state rules
 ----------------
 
 An ACT needs its bank closed and a RD or WR needs it open. A PRE to a closed
-bank is legal and leaves the bank closed. Because the DRAM counts the
-precharge period from the last PRE to a bank, ``t_rp`` then counts again from
-that PRE. A PREA closes every bank and is timed as a PRE to each open bank. A
+bank is legal, leaves the bank closed and starts ``t_rp`` again. A PREA closes every bank and is timed as a PRE to each open bank. A
 REF needs every bank closed with ``t_rp`` met. The checker tracks the bank
 state issued on both slots. No segment leaves a bank open, so the state that
 the scheduler's commands see is the state that its own commands made. An ACT
@@ -523,7 +524,9 @@ engine raises ``reg_ent_req`` again only after it has seen ``reg_ent_ack``
 low.
 
 After a core reset, once the clear walk has ended, the engine pulls twice. The
-first value keys the first epoch and the second is held for the first flip.
+first value opens the first epoch as a flip does, with a tracker sweep and a
+walker scan, but EPOCHS does not count it. The second is held for the first
+flip.
 Until the first value arrives the tracker key is 0 and no swap starts. At each
 epoch flip the held value becomes the tracker key, the held value rotated by
 32 bits becomes the LFSR seed, and a new pull starts. An all-zero seed is
@@ -532,8 +535,8 @@ replaced by 1. The first value seeds the LFSR in the same way when it arrives.
 Register map
 ============
 
-Registers are 32 bits wide at word addresses. Unmapped addresses read 0 and
-ignore writes. Writes are idempotent and no read has a side effect. The
+Registers are 32 bits wide at word addresses. Unmapped addresses, and bits
+outside the fields, read 0 and ignore writes. Writes are idempotent and no read has a side effect. The
 following table gives the map.
 
 .. list-table::
@@ -552,7 +555,8 @@ following table gives the map.
      - CTRL
      - RW
      - [0] enable (0). Swaps and unswaps may start while it is 1. An
-       operation in flight finishes when it is cleared.
+       operation in flight finishes when it is cleared, and the swap of a
+       remapped aggressor follows the unswap of its old pair.
        [1] mbist_start. Writing 1 requests an MBIST start. Reads 0.
    * - 0x02
      - STATUS
@@ -567,12 +571,14 @@ following table gives the map.
        ``clk_reg`` domain.
        [7] swap_deferred, W1C. A swap was deferred.
        [8] sweep_busy, RO. The tracker clears the previous epoch's counts
-       after a flip.
-       [9] walker_busy, RO. Previous-epoch pairs remain to be restored.
+       after a flip or the first entropy value.
+       [9] walker_busy, RO. High from each flip and the first entropy
+       value until a walker scan ends with no previous-epoch pair left.
    * - 0x03
      - THRESHOLD
      - RW
-     - [18:0] swap threshold in ACTs (512)
+     - [18:0] swap threshold in ACTs (512). 0 makes every ACT reach the
+       threshold.
    * - 0x04
      - EPOCH_REFS
      - RW
@@ -825,11 +831,13 @@ the RIT untouched.
 Threshold reached while the swap request queue is full
 ------------------------------------------------------
 
-The swap request queue holds 4 rows. When a row's count reaches the threshold
-and the queue is full, no request is made and the count stays at the
-threshold value, so the row's next ACT raises the request again. A row already
-in the queue is not added again, and its count is then treated as if it had
-been added.
+The swap request queue holds 4 rows. A request stays in the queue until its
+swap commits or is deferred. A count at or above the threshold raises the
+request at the row's next ACT. When a row's count reaches the threshold and
+the queue is full, no request is made and the count stays at the threshold
+value, so the row's next ACT raises the request again. A row already in the
+queue is not added again, and its count is then treated as if it had been
+added.
 
 Swap deferred for lack of RIT room
 ----------------------------------
@@ -860,10 +868,12 @@ following times.
 ===============  ========================================================  ======
 Segments         Time in cycles                                            Reset
 ===============  ========================================================  ======
-1 and 4 (S_R)    c(t_rcd) + 63 c(t_ccd_l) + c(t_rtp) + c(t_rp)             355
+1 and 4 (S_R)    c(t_rcd) + 63 c(t_ccd_l)                                  355
+                 + max(c(t_rtp) + c(t_rp), hazard_cycles)
 2 and 5 (S_RW)   c(t_rcd) + 63 c(t_ccd_l) + max(c(t_rtw), hazard_cycles)   1049
-                 + 63 c(t_ccd_l_wr) + c(t_wrp) + c(t_rp)
-3 and 6 (S_W)    c(t_rcd) + 63 c(t_ccd_l_wr) + c(t_wrp) + c(t_rp)          710
+                 + 63 c(t_ccd_l_wr) + max(c(t_wrp) + c(t_rp), wr_lat + 8)
+3 and 6 (S_W)    c(t_rcd) + 63 c(t_ccd_l_wr)                               710
+                 + max(c(t_wrp) + c(t_rp), wr_lat + 8)
 ===============  ========================================================  ======
 
 A whole swap takes T_swap = 2 (S_R + S_RW + S_W), which is 4,228 cycles at

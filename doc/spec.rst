@@ -146,7 +146,7 @@ and WR for ``hazard_cycles`` further cycles. It gives the outstanding count
 for hold (d) and answers two questions for the sequencer: whether any request
 to a given bank, and whether any request to a given row, is outstanding. A
 window entry holds the request's command, bank and logical and physical rows.
-Its depth is ``HAZARD_DEPTH`` (section 18.1).
+It has ``HAZARD_DEPTH`` + 1 entries (section 18.1).
 
 DRAM timing checker
 -------------------
@@ -428,7 +428,8 @@ The sequencer takes the oldest request of the swap request queue while
 CTRL.enable is 1, the first entropy value has arrived and no swap or unswap is
 in flight. A swap of aggressor A of bank b proceeds in the following steps.
 
-1. If A is remapped, its pair is unswapped first, as a separate operation.
+1. If A is remapped, its pair is unswapped first, and the swap of A follows
+   that unswap whatever CTRL.enable then reads.
 2. The partner selector draws P (section 8).
 3. The RIT reserves ways for A to P and P to A (section 6.4).
 4. The pair is claimed once no request to either row is outstanding. From the
@@ -914,12 +915,17 @@ Hazard depth
 At full rate a request is outstanding for 4 cycles in the pipeline, and a RD
 or WR for ``hazard_cycles`` (24) more. RD and WR leave at most one every
 c(t_ccd_s) = 2 cycles, where c(x) = ceil(x / 4). The full-rate occupancy is
-therefore 4 + 24 / 2 = 16. ``sch_ready`` is registered and the skid buffer
-takes the request of the lag cycle, so ``HAZARD_DEPTH`` must be at least
-16 + 2 = 18. Depths of 16 and 17, which the parameter allows, do not hold
-full rate at the reset timing. The depth is set to 18: every allowed depth
-gives more than the planned 50,000 cells, and the workload's rate was the
-same at depths 18, 24 and 32 (run r01).
+therefore 4 + 24 / 2 = 16, and ``HAZARD_DEPTH`` must be at least 16.
+
+The issue decision comes late in the cycle, so the input cannot see whether
+a request leaves the window in the cycle in which another one enters it. The
+window therefore has ``HAZARD_DEPTH`` + 1 entries, and hold (d) stops the
+input only when all of them are taken. A full-rate occupancy of
+``HAZARD_DEPTH`` then never reaches the hold.
+
+The depth is set to 18, so full rate holds up to ``hazard_cycles`` 28 at
+t_ccd_s 8 nCK. Every allowed depth gives more than the planned 50,000 cells,
+and the workload's rate was the same at depths 18, 24 and 32 (run r01).
 
 Cell count
 ----------
@@ -1468,8 +1474,8 @@ oldest, limits WRs to 2 in a four-activate window, and lifts that limit
 while fewer than four open banks could close.
 
 At the 0.2 CAS per cycle of a read or write phase about 4 + 24 x 0.2 = 9
-requests are outstanding, and between phases at most 4 + 24 / 2 = 16, which
-is ``HAZARD_DEPTH`` minus 2 (section 18.1).
+requests are outstanding, and between phases at most 4 + 24 / 2 = 16, below
+``HAZARD_DEPTH`` (section 18.1).
 
 Engine ACTs
 -----------

@@ -181,9 +181,9 @@ module rrs_timing (
                 act[k] = (kind[K_ACT] & over[same_group ? P_RRD_L : P_RRD_S]) | (kind[K_PRE] & here & over[P_RP]) | (kind[K_PREA] & over[P_RP]) | (kind[K_REF] & over[P_RFC]);
                 rd[k] = (kind[K_ACT] & here & over[P_RCD]) | (kind[K_RD] & over[same_group ? P_CCD_L : P_CCD_S]) | (kind[K_WR] & over[same_group ? P_WTR_L : P_WTR_S]);
                 wr[k] = (kind[K_ACT] & here & over[P_RCD]) | (kind[K_WR] & over[same_group ? P_CCD_L_WR : P_CCD_S]) | (kind[K_RD] & over[P_RTW]);
-                pre[k] = here & pre_spacing;
+                pre[k] = (here & pre_spacing) | (kind[K_REF] & over[P_RFC]);
             end
-            block_vector = {act, rd, wr, pre, pre_spacing, ((kind[K_PRE] | kind[K_PREA]) & over[P_RP]) | (kind[K_REF] & over[P_RFC])};
+            block_vector = {act, rd, wr, pre, pre_spacing | (kind[K_REF] & over[P_RFC]), ((kind[K_PRE] | kind[K_PREA]) & over[P_RP]) | (kind[K_REF] & over[P_RFC])};
         end
     endfunction
 
@@ -545,8 +545,8 @@ module rrs_timing (
     wire [31:0] act_legal0 = ~open_now & closed_ready0 & group_act_ready0_bank & {32{faw_ok0 & ref_ready0}} & ~slot0_block[129:98];
     wire [31:0] rd_legal0 = open_now & opened_ready0 & group_rd_ready0_bank & ~slot0_block[97:66];
     wire [31:0] wr_legal0 = open_now & opened_ready0 & group_wr_ready0_bank & ~slot0_block[65:34];
-    wire [31:0] pre_legal0 = pre_ready0 & ~slot0_block[33:2];
-    wire        prea_legal0 = (&pre_ready0) & ~slot0_block[1];
+    wire [31:0] pre_legal0 = pre_ready0 & {32{ref_ready0}} & ~slot0_block[33:2];
+    wire        prea_legal0 = (&pre_ready0) & ref_ready0 & ~slot0_block[1];
     wire        ref_legal0 = ~any_open & all_closed_ready0 & ref_ready0 & ~slot0_block[0];
 
     // -- Slot 0 check --------------------------------------------------------
@@ -578,8 +578,8 @@ module rrs_timing (
     wire [31:0] act_legal1 = ~open_now & closed_ready1 & group_act_ready1_bank & {32{faw_ok1 & ref_ready1}} & ~slot1_block[129:98];
     wire [31:0] rd_legal1 = open_now & opened_ready1 & group_rd_ready1_bank & ~slot1_block[97:66];
     wire [31:0] wr_legal1 = open_now & opened_ready1 & group_wr_ready1_bank & ~slot1_block[65:34];
-    wire [31:0] pre_legal1 = pre_ready1 & ~slot1_block[33:2];
-    wire        prea_legal1 = (&pre_ready1) & ~slot1_block[1];
+    wire [31:0] pre_legal1 = pre_ready1 & {32{ref_ready1}} & ~slot1_block[33:2];
+    wire        prea_legal1 = (&pre_ready1) & ref_ready1 & ~slot1_block[1];
     wire        ref_legal1 = ~any_open & all_closed_ready1 & ref_ready1 & ~slot1_block[0];
 
     // 2 nCK after the slot-0 command of the same cycle
@@ -596,8 +596,8 @@ module rrs_timing (
     wire [31:0] act_legal_after0 = ~open_after0 & (closed_ready1 | s0_closed) & group_act_ready1_bank & {32{faw_ok_after0 & ref_ready1}} & ~after0_block[129:98];
     wire [31:0] rd_legal_after0 = open_after0 & (opened_ready1 | s0_opened) & group_rd_ready1_bank & ~after0_block[97:66];
     wire [31:0] wr_legal_after0 = open_after0 & (opened_ready1 | s0_opened) & group_wr_ready1_bank & ~after0_block[65:34];
-    wire [31:0] pre_legal_after0 = pre_ready1 & ~after0_block[33:2];
-    wire        prea_legal_after0 = (&pre_ready1) & ~after0_block[1];
+    wire [31:0] pre_legal_after0 = pre_ready1 & {32{ref_ready1}} & ~after0_block[33:2];
+    wire        prea_legal_after0 = (&pre_ready1) & ref_ready1 & ~after0_block[1];
     wire        ref_legal_after0 = ~(|open_after0) & (&(closed_ready1 | s0_closed)) & ref_ready1 & ~after0_block[0];
 
     // -- Slot 1 check --------------------------------------------------------

@@ -55,10 +55,13 @@ module rrs_window #(
     localparam [3:0] CMD_PREA = 4'd5;
     localparam [3:0] CMD_REF  = 4'd6;
 
-    localparam integer DEPTH = HAZARD_DEPTH;
-    localparam integer GROUPS = (HAZARD_DEPTH + 3) / 4;
-    localparam [5:0]   LAST_SLOT = HAZARD_DEPTH - 1;
-    localparam [6:0]   LIMIT = HAZARD_DEPTH;
+    // One entry above HAZARD_DEPTH lets a request leave the input in a cycle
+    // that already has HAZARD_DEPTH outstanding, so that full rate holds there
+    // without knowing the issue decision of the same cycle.
+    localparam integer DEPTH = HAZARD_DEPTH + 1;
+    localparam integer GROUPS = (DEPTH + 3) / 4;
+    localparam [5:0]   LAST_SLOT = DEPTH - 1;
+    localparam [6:0]   LIMIT = DEPTH;
 
     // -- Request fields ------------------------------------------------------
 
@@ -434,11 +437,12 @@ module rrs_window #(
     // Outstanding count
     // -------------------------------------------------------------------------
 
-    // ring_base_count still holds the request shown in C5 this cycle, so an
-    // ACT or PRE counts one cycle longer than it is outstanding. A RD or WR
-    // moves from the ring count to the hazard count at the same edge.
+    // ring_base_count still holds the request shown in C5 this cycle. A RD
+    // or WR stays counted there until it moves to the hazard count, and any
+    // other command stops counting when it is shown.
     wire [6:0] in_stages = {6'd0, c1_valid} + {6'd0, c2_valid} + {6'd0, c3_valid};
-    wire [6:0] total = in_stages + ring_base_count + hazard_count;
+    wire [6:0] shown_done = {6'd0, c5_valid & ~c5_cas};
+    wire [6:0] total = in_stages + ring_base_count - shown_done + hazard_count;
 
     assign outstanding = total[5:0];
     assign full = total >= LIMIT;

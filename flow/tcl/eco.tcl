@@ -87,13 +87,14 @@ eco_report "before repair"
 
 # A further round (eco_again.tcl) repairs only a routed design that misses:
 # with its margins each round would otherwise find work and route again.
+# A round that finds nothing leaves 6_1_fill.odb as it is, and the rounds
+# after it skip their extraction and routing (run r16 spent 20 minutes on
+# two such rounds).
 if {[info exists ::eco_again] && [::eco_meets]} {
     utl::info FLW 984 "eco: the routed design meets setup, hold, slew and load, nothing to repair"
-    remove_fillers
     set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
-    puts $stream 0
+    puts $stream met
     close $stream
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
     return
 }
 

@@ -2,6 +2,14 @@
 # eco_route.tcl  Detailed routing and fill after the post-route repair
 # ------------------------------------------------------------------------------
 
+set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
+set changed [string trim [read $stream]]
+close $stream
+if {$changed eq "met"} {
+    utl::info FLW 958 "eco_route: the repair found the design met, 6_1_fill.odb stands"
+    exit 0
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_grt.odb 5_route.sdc
 
@@ -14,9 +22,6 @@ load_design 5_4_eco_grt.odb 5_route.sdc
 # its first pass, 42 GB). Extraction now runs in a process of its own.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITER) -verbose 1]
-set stream [open $::env(RESULTS_DIR)/5_4_eco_changed.txt]
-set changed [string trim [read $stream]]
-close $stream
 if {$changed > 0} {
     detailed_route {*}$route_args
     source $::env(FLOW_DIR)/tcl/route_fix.tcl

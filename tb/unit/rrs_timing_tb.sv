@@ -166,8 +166,12 @@ module rrs_timing_tb;
                         legal = 0;
                     if (now - last_wr[bank] < spacing[4])
                         legal = 0;
+                    if (now - last_ref < t_rfc)
+                        legal = 0;
                 end
                 PREA: begin
+                    if (now - last_ref < t_rfc)
+                        legal = 0;
                     for (h = 0; h < 32; h = h + 1) begin
                         if (model_open[h]) begin
                             if (now - last_act[h] < spacing[2])
@@ -425,6 +429,10 @@ module rrs_timing_tb;
                 28: begin rule_param = 1;  rule_setup[0] = 5; rule_setup[1] = 5; rule_setup_cmd[1] = PRE;  rule_y_cmd = PRE; rule_x_cmd = ACT; end
                 29: begin rule_param = 1;  rule_setup[0] = 5; rule_setup[1] = 5; rule_setup_cmd[1] = PREA; rule_y_cmd = PRE; rule_x_cmd = ACT; end
                 30: begin rule_param = 1;  rule_setup[0] = 5; rule_setup[1] = 5; rule_setup_cmd[1] = PRE;  rule_y_cmd = PRE; rule_x_cmd = REF; end
+
+                // REF to a PRE or PREA, no bank open
+                31: begin rule_param = 14; rule_y_cmd = REF;  rule_x_cmd = PRE; end
+                32: begin rule_param = 14; rule_y_cmd = REF;  rule_x_cmd = PREA; end
                 default: ;
             endcase
             for (i = 0; i < 3; i = i + 1) begin
@@ -436,7 +444,7 @@ module rrs_timing_tb;
         end
     endtask
 
-    localparam integer RULES = 31;
+    localparam integer RULES = 33;
     integer directed_runs;
 
     task automatic run_rule(input integer r, input integer value, input integer y_slot);
