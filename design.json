@@ -74,8 +74,8 @@
       "+test=regs,mbist,mbist_pin_reset",
       "+test=reset_core",
       "+test=reset_reg,resets_min",
-      "+test=timing,slot1_earliest_issue,pre_closed_bank,closed_bank_row",
-      "+test=stall,reserved_code_hold",
+      "+test=timing,slot1_earliest_issue,pre_closed_bank,closed_bank_row,ref_spacing",
+      "+test=stall,reserved_code_hold,full_rate_depth",
       "+test=tracker_dropped_act,epoch_refs_zero,walker_urgent_first",
       "+test=reg_w1c_repeat,wr_lat_high"
     ]

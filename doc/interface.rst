@@ -403,8 +403,8 @@ Segment  Row       CAS commands                                 Buffer words
 
 The copy moves 1,024 beats in all. A segment starts only in a cycle in which
 bank ``b`` is closed with ``t_rp`` met, no request to bank ``b`` is
-outstanding, the read beats of the segment before it are in the copy buffer
-and its write beats have left. In segments 2 and 5 the first WR is
+outstanding, and the segment before it has all its read beats in the copy
+buffer and has sent all its write beats. In segments 2 and 5 the first WR is
 shown on ``phy_cmd1`` no earlier than ``t_rtw`` after the last RD and no
 earlier than ``hazard_cycles`` cycles after the last RD, because every read
 beat must be in the single-port copy buffer before write data are read from

@@ -150,12 +150,33 @@ fails at SS as on release 1.0 (pending row clock_tree):
     FAIL clk at SS: insertion 429.6 ps (limit 350), skew 131.5 ps (limit 80), extracted parasitics
     PASS clk_reg at SS: insertion 141.7 ps (limit 350), skew 23.1 ps (limit 80), extracted parasitics
 
-So far ``signoff`` passed lock, rebuilt, size, placement, structure,
-design, grid, lvs (7 of 7), equiv, crossings, coverage, electrical (19
-of 19), parasitics, corners, slack (60 of 60, every mode and corner, the
-func mode with the MBIST active flag free) and macros, by 06:35. The run
-had not ended when this part of the record was written, so its verdict
-and figures are not recorded here.
+By 06:35 ``signoff`` had passed lock, rebuilt, size, placement,
+structure, design, grid, lvs (7 of 7), equiv, crossings, coverage,
+electrical (19 of 19), parasitics, corners, slack (60 of 60, every mode
+and corner, the func mode with the MBIST active flag free) and macros. The
+end of the session at about 06:45 stopped it before its verdict.
+
+On 27 December ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` was
+started again at 08:21 on the same build folder. Every stage to the GDS
+was carried by its stamp. The own checks ended with the same verdicts:
+floorplan, SLVT, bumps, scan chains, scan shift (17 chains, 2,685 shifts)
+and reset propagation (10 of 10) pass, every bad input fails, and the
+clock tree misses at each corner:
+
+::
+
+    FAIL clk at SS: insertion 429.6 ps (limit 350), skew 131.5 ps (limit 80), extracted parasitics
+    FAIL clk at TT: insertion 349.0 ps (limit 350), skew 114.4 ps (limit 80), extracted parasitics
+    FAIL clk at FF: insertion 308.2 ps (limit 350), skew 105.9 ps (limit 80), extracted parasitics
+
+The sign-off run passed lock, rebuilt, design, size, placement, structure,
+grid, equiv, lvs and crossings (12 of 12, in 6,216 s). Meanwhile two more
+RTL faults had been mended (commit 00bc5b7), and the layout of that RTL,
+run r17, was started beside it in its own build folder. At 10:24:52 the
+kernel's out-of-memory killer stopped r16's sign-off run, whose OOM score
+had been raised so that r17's detailed router would be kept. Run r16
+therefore has no sign-off verdict. Its IR ECO, the ECO's sign-off and the
+hand-off were not run, and its figures are superseded by those of r17.
 
 .. image:: r16_layout_closed.png
 

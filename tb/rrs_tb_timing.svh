@@ -73,14 +73,20 @@ class rrs_tb_timing;
     int b, g;
     b = int'(bank);
     g = bank_group(bank);
-    s = "";
+
+    // nothing but deselect within tRFC of a REF
+    if (cmd >= CMD_ACT && cmd <= CMD_REF) begin
+      s = gap("tRFC", now, last_ref, param.t_rfc);
+      if (s != "")
+        return s;
+    end
+
     case (cmd)
       CMD_ACT: begin
         if (open[b])
           return "ACT to an open bank";
         s = gap("tRP", now, last_pre[b], param.t_rp);
         if (s == "") s = gap("tRP after PREA", now, last_prea, param.t_rp);
-        if (s == "") s = gap("tRFC", now, last_ref, param.t_rfc);
         for (int og = 0; og < 8 && s == ""; og++)
           if (og == g) s = gap("tRRD_L", now, last_act_group[og], param.t_rrd_l);
           else         s = gap("tRRD_S", now, last_act_group[og], param.t_rrd_s);
@@ -125,7 +131,6 @@ class rrs_tb_timing;
         for (int ob = 0; ob < 32 && s == ""; ob++)
           s = gap("tRP before REF", now, last_pre[ob], param.t_rp);
         if (s == "") s = gap("tRP after PREA before REF", now, last_prea, param.t_rp);
-        if (s == "") s = gap("tRFC", now, last_ref, param.t_rfc);
       end
       default: ;
     endcase

@@ -39,8 +39,8 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 3 --threads 1 \
 
 # the runs of design.json, each list run in one simulation
 runs=${RRS_TB_RUNS:-"workload latency swap,claim_queue_slot capacity epoch,walker_moved_resident
-  regs,mbist,mbist_pin_reset reset_core reset_reg,resets_min timing,slot1_earliest_issue,pre_closed_bank,closed_bank_row
-  stall,reserved_code_hold tracker_dropped_act,epoch_refs_zero,walker_urgent_first reg_w1c_repeat,wr_lat_high"}
+  regs,mbist,mbist_pin_reset reset_core reset_reg,resets_min timing,slot1_earliest_issue,pre_closed_bank,closed_bank_row,ref_spacing
+  stall,reserved_code_hold,full_rate_depth tracker_dropped_act,epoch_refs_zero,walker_urgent_first reg_w1c_repeat,wr_lat_high"}
 
 passed=0
 failed=0

@@ -474,6 +474,7 @@ module sparrow_rrs_tb;
   `include "sparrow_rrs_tb_runs.svh"
   `include "rrs_tb_runs_banks.svh"
   `include "rrs_tb_runs_engine.svh"
+  `include "rrs_tb_runs_rate.svh"
 
   // ---------------------------------------------------------------------------
   // Run selection
@@ -509,6 +510,8 @@ module sparrow_rrs_tb;
       "wr_lat_high":           run_wr_lat_high();
       "walker_urgent_first":   run_walker_urgent_first();
       "mbist_pin_reset":       run_mbist_pin_reset();
+      "full_rate_depth":       run_full_rate_depth();
+      "ref_spacing":           run_ref_spacing();
       default: fail($sformatf("unknown run %s", name));
     endcase
     end_run(name);

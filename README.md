@@ -17,7 +17,7 @@ inputs. Run r15 (runs/r15_empty_build.rst) repeated the same command on
 commit beb03f8 from an empty build folder on a new machine with the same
 figures.
 
-**The RTL has changed since release 1.0** (commit e0b4882), so the release's
+**The RTL has changed since release 1.0** (commits e0b4882 and 00bc5b7), so the release's
 layout and figures are not those of the current RTL:
 - a PRE to a closed bank is issued (in release 1.0 it stopped the issue
   stage, and with it the rank, for good), and `t_rp` counts again from it;
@@ -28,7 +28,12 @@ layout and figures are not those of the current RTL:
   at 63);
 - an urgent walker holds new swaps until no previous-epoch pair is left;
 - `test_mbist` held high through a core reset starts no test and sets no
-  STATUS.mbist_rejected.
+  STATUS.mbist_rejected;
+- no command leaves on either slot within `t_rfc` of a REF (a PRE or PREA
+  could before);
+- full rate holds with up to `HAZARD_DEPTH` requests outstanding (it held
+  up to `HAZARD_DEPTH` minus 2): the hazard window has `HAZARD_DEPTH` + 1
+  entries and counts an ACT or PRE only until it is shown.
 
 The func mode's constraints now leave the MBIST active flag free, so its
 paths are timed at 1.0 GHz and appear in the func hand-off views, and CI
@@ -93,10 +98,6 @@ SLVT, scan chain, scan shift and reset checks were run after it
 
 Open, each with its row, figures and attempts in `signoff/pending`:
 - Layout and sign-off of the current RTL: run r16 (see above).
-- A PRE to a closed bank or a PREA can leave within `t_rfc` of a REF,
-  because the timing checker, as the Interface Specification's table
-  states, spaces only ACT and REF after a REF, while DDR5 allows no other
-  command there. Found by reading the RTL and not run (ref_to_precharge).
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
