@@ -175,8 +175,9 @@ given once the run reaches the stage that judges them.
    * - r16
      - e0b4882 (flow inputs; ``make signoff`` in the checkout from an empty
        build folder, the mended RTL)
-     - closed design's GDS (5 h 27 min); its sign-off running when this
-       table was written
+     - closed design's GDS (5 h 27 min) and own checks; its sign-off
+       stopped twice before a verdict (end of session, then out of memory
+       beside r17), superseded by r17
      - flow report, extracted: -4.47 before the repair, +12.83 after it
        (func)
      - 0 after the repair

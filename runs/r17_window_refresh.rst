@@ -1,0 +1,88 @@
+==========================================================
+Run r17: layout of the window depth and refresh spacing RTL
+==========================================================
+
+1. Run
+======
+
+Run r17 lays out the RTL of commit 00bc5b7 with ``make gds NUM_CORES=8
+BUILD=build/flow17``, from an empty flow folder in the project's checkout,
+started at 08:35:43 UTC on 27 December 2026. It ran in a folder of its own
+because run r16's sign-off was still reading build/flow. Its flow inputs
+are those of commit 00bc5b7, and later commits change only the bench, the
+documents, design.json and the README.
+
+The RTL changes against run r16, each with a top-level run that fails on
+r16's RTL and passes here (commit 7f4669c):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Run and figures
+   * - ``rrs_timing``
+     - PRE and PREA wait ``t_rfc`` after a REF on both slots, as ACT and
+       REF already did. Before, a PRE to a closed bank left 372 nCK after
+       a REF at ``t_rfc`` 1,180 nCK.
+     - ``ref_spacing``: every case leaves exactly ``t_rfc`` after the REF
+       (1,180, 312 and 40 nCK)
+   * - ``rrs_window``
+     - The hazard window has ``HAZARD_DEPTH`` + 1 entries and counts an
+       ACT or PRE only until it is shown, so hold (d) stops the input
+       only above ``HAZARD_DEPTH`` outstanding requests.
+     - ``full_rate_depth``: 1,000 requests accepted per 1,000 cycles at
+       16, 17 and 18 outstanding (HAZARD_DEPTH 18), against 1,000, 967
+       and 908 on r16's RTL
+
+The bench's own DRAM timing check now flags any command within ``t_rfc``
+of a REF. The timing checker's unit bench follows the same rule (two new
+directed rules, 399,530 checks), and fails r16's RTL with 1,238 errors.
+The repair after routing now skips the extraction and routing of a round
+that follows a round which found the design met.
+
+2. Synthesis to detailed routing
+================================
+
+Synthesis gives 89,623 cells and 37,342 um2 (r16: 87,963 and 37,146). The
+stages ran beside r16's own checks and sign-off run, the bench builds of
+the new runs and a functional sign-off run, so they took longer than
+r15's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (ends at, UTC)
+     - Time
+     - Peak memory
+   * - Synthesis (08:42:57)
+     - 7 min 11 s
+     - 0.7 GB
+   * - Floorplan, grid, global placement, resizing, detailed placement
+       (09:11:13)
+     - 28 min 16 s
+     - 2.0 GB
+   * - Clock tree with repair (09:26:38), 3,157 hold buffers (r16: 3,231)
+     - 15 min 23 s
+     - 2.1 GB
+   * - Global routing with repair (10:05:14): overflow 0, 415 buffers on
+       223 nets, 72 setup buffers, 735 hold buffers (r16: 886), setup and
+       hold met at their 10 ps margins (+10.11 and +10.01 ps)
+     - 38 min 34 s
+     - 3.7 GB
+   * - Detailed routing and fill (12:34:13): 28,921, 3,120, 1,802, 42
+       and 0 violations after passes 0 to 4 (r16: 26,701, 2,599, 1,619,
+       32, 3, 3 and 0 after passes 0 to 6)
+     - 2 h 28 min 27 s, router
+     - 38.7 GB
+
+3. Repair after routing
+=======================
+
+Before the first round, on the extracted routed database, setup read
+-41.88 ps (TNS -313.67 ps) and hold -9.28 ps (TNS -58.03 ps), against
+-4.47 and +0.57 ps on r16, and some pins missed the 320 ps slew limit by up
+to 126 ps. The first round buffered nets for slew and load, resized 64
+cells (53 of them by threshold voltage), cloned one, inserted 25 hold
+buffers and swapped 46 cells to another flavor. It then sent 440 nets to
+the router (r16: 245), which was running at 12:45.

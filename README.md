@@ -38,20 +38,20 @@ layout and figures are not those of the current RTL:
 The func mode's constraints now leave the MBIST active flag free, so its
 paths are timed at 1.0 GHz and appear in the func hand-off views, and CI
 runs the constraint check's bad inputs. Each RTL change has a bench run
-that fails on the release RTL and passes on the current one (commit
-f0370d4, doc/design_review.rst and runs/r16_mended_rtl.rst), and `signoff
-run --only design,bench,coverage,mutants` passes on the current sources.
+that fails on the RTL before it and passes on the current one (commits
+f0370d4 and 7f4669c, runs/r16_mended_rtl.rst and
+runs/r17_window_refresh.rst).
 
-**Run r16** (runs/r16_mended_rtl.rst) lays out the current RTL with `make
-signoff` from an empty build folder. At this README's commit it had
-written the closed design's GDS (5 h 27 min after its start; setup +12.83
-ps and hold +5.32 ps on the flow's extracted report, routing clean) and
-was running the closed design's sign-off and the own checks. By 06:35
-that run had passed slack (60 of 60, every mode and corner, with the
-MBIST active flag free in func), electrical, LVS and 13 other groups; its
-verdict was not yet written, so no sign-off verdict of the current RTL's
-layout exists yet, and the IR ECO, its
-sign-off and the hand-off of the new layout have not run.
+**Run r17** (runs/r17_window_refresh.rst) lays out the current RTL
+(commit 00bc5b7) with `make gds NUM_CORES=8`. At this README's commit it
+was routed clean (0 violations after pass 4) and in the repair after
+routing, whose first round found setup -41.88 ps and hold -9.28 ps on the
+extracted routed design and sent 440 nets to the router. Its GDS, both
+sign-off runs, the IR ECO and the hand-off have not run. Run r16, the
+layout of the RTL before the last two changes, reached its GDS and own
+checks, but its sign-off run stopped twice before a verdict
+(runs/r16_mended_rtl.rst), so no sign-off verdict of the current RTL's
+layout exists yet.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -62,9 +62,8 @@ purple, other logic teal.
 
 ## Signed off and open
 
-The current RTL is **not signed off**: its layout and both sign-off runs
-are run r16's, which had not ended when this README was written
-(it was in the closed design's sign-off). No ECO script or patch is tied to release 1.0's layout:
+The current RTL is **not signed off**: its layout is run r17's, which had
+not reached its GDS when this README was written. No ECO script or patch is tied to release 1.0's layout:
 the IR ECO (eco/) and the route fix read each run's own drop maps and
 database, so the new layout runs them as they are.
 
@@ -97,7 +96,7 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Layout and sign-off of the current RTL: run r16 (see above).
+- Layout and sign-off of the current RTL: run r17 (see above).
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
@@ -113,10 +112,9 @@ Open, each with its row, figures and attempts in `signoff/pending`:
   section 2); the sign-off runs of the closed design and of the ECO wait
   for their databases. The own checks and the hand-off now run beside
   the sign-off runs (from commit e0b4882; not yet timed through a whole
-  run). On run r16 the repair's rounds 2 and 3 found nothing to repair
-  and still extracted the design twice each, about 20 minutes that a
-  round without a change need not spend (not changed, since it is an
-  input of the repair stage of the running layout).
+  run). A repair round after one that found the design met now skips its
+  extraction and routing (from commit 00bc5b7; on run r16 two such
+  rounds spent about 20 minutes).
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
   310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
   ps at SS on the closed design, before the ECO spread the clock buffers
@@ -182,7 +180,7 @@ formal` and, for the protocol models, the Debian package rumur.
 | Command | What it does |
 |---|---|
 | `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, each constraint check also failing on its two bad inputs (a name that matches nothing, unconstrained endpoints), then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed'; 21 min 34 s for a fresh clone of commit beb03f8 on a new machine, beside run r15's synthesis to global routing (45 min 12 s when run one after the other, on an earlier commit); 78 min 25 s for a fresh clone of commit 06ebf42 (the mended RTL, the new bench runs and the constraint check's bad inputs) with an empty HOME and a bare environment, at a lower priority beside run r16's whole sign-off run, ending '8 passed, 0 failed' |
-| `make sim` | builds the testbench with Verilator and runs its 24 runs in sign-off's twelve lists |
+| `make sim` | builds the testbench with Verilator and runs its 26 runs in sign-off's twelve lists |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window, sequencer, timing checker, epoch control, input buffer, bank table, hash, copy buffer, tracker and RIT, the directed tracker retry and register write tests, and the threshold-to-claim bench |
 | `make claim-time` | the longest time from a row's threshold to its claim against the specification's bound, and its failing cases (also in `make unit`, about 2 minutes) |
 | `make formal` | the k-induction proof that the unswap walker offers the scan result of its last scan-state cycle, and the equivalence proof that the swap sequencer ignores the walker's pair while unswap_valid is low, each with a bad input that it must reject (under 10 s) |
