@@ -86,3 +86,15 @@ to 126 ps. The first round buffered nets for slew and load, resized 64
 cells (53 of them by threshold voltage), cloned one, inserted 25 hold
 buffers and swapped 46 cells to another flavor. It then sent 440 nets to
 the router (r16: 245), which was running at 12:45.
+
+4. Functional checks of the sources
+===================================
+
+On the sources of commit 7f4669c, beside the flow: ``tb/run.sh`` passes
+its 12 lists (26 runs), ``make unit`` and ``make formal`` (4 of 4) pass,
+and ``signoff run signoff/sparrow_rrs.toml --only
+design,bench,coverage,mutants -j 2`` passed design (14 of 14), bench (16
+of 16, in 5,091 s beside the router), coverage (3 of 3) and mutants (2
+of 2, in 6,045 s), with the survivors 2, 27, 91 and 96 of release 1.0
+(pending row mutant_survivors). The run ends SIGNOFF PARTIAL, as a run of
+four groups must.

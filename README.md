@@ -166,7 +166,7 @@ current one, except the testbench row, which is the current sources'.
 | Remap latency without contention | at most 5 cycles | 5 cycles | bench `+test=latency` |
 | Swaps per epoch that the RIT holds | 4,096 | at least 4,016 (median 4,054) over 500 seeds (open) | `python3 model/rrs_ref.py fill --seeds 500 --policy move-chain` |
 | Cell count | about 50,000 estimated, plan corrected to about 85,000 at `HAZARD_DEPTH` 18 | 88,564 at synthesis; 93,016 standard cells in the closed design, 93,064 after the ECO | `signoff` synth_cells and placed_cells, `make check-vt`, r14 |
-| Testbench runs | all pass | current sources (commit f0370d4): bench 16 of 16 (24 runs in 12 lists), coverage pass, mutants pass (28 of 30 caught, 18 of 20 in control logic; of the survivors 2, 27, 91 and 96, three fail unit benches and one is bounded by a proof over two units), `make unit` and `make formal` pass; gate simulation 24 of 24 on release 1.0's netlist (r14) | `signoff run --only design,bench,coverage,mutants`, r16; `make unit`, `make formal`; `signoff` gatesim, r14 |
+| Testbench runs | all pass | current sources (commit 7f4669c): bench 16 of 16 (26 runs in 12 lists), coverage 3 of 3, mutants pass (the survivors 2, 27, 91 and 96 of release 1.0; three fail unit benches and one is bounded by a proof over two units), `make unit` and `make formal` pass; gate simulation 24 of 24 on release 1.0's netlist (r14) | `signoff run --only design,bench,coverage,mutants`, r17; `make unit`, `make formal`; `signoff` gatesim, r14 |
 | MBIST on the final netlist | every macro passes, flags and signatures as the reference model | met: fault-free, every flag 0 and every MISR 0x9983F49E from the register port and from `test_mbist`; a stuck-at cell in macro 6 gives macro 6's flag alone and MISR 0x8D7D2FB1, as the reference model | `make mbist-netlist` on the ECO's database, r14 |
 | Hand-off views | GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC per mode | built from the ECO's final database; `make check-views` passes and rejects its three bad inputs | `make views` and `make check-views`, r14 |
 
