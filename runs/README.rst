@@ -185,6 +185,17 @@ given once the run reaches the stage that judges them.
      - 0 (global route)
      - 0 router violations (flow and repair routers)
      - 37,146 (synthesis, 87,963 cells; 92,655 standard cells placed)
+   * - r17
+     - 00bc5b7 (flow inputs; ``make gds`` in its own flow folder, the
+       window depth and refresh spacing RTL)
+     - routed clean; the repair after routing running when this table
+       was written
+     - flow report, extracted: -41.88 before the repair (func)
+     - -313.67 before the repair
+     - -9.28 ps before the repair (flow report, extracted)
+     - 0 (global route)
+     - 0 router violations (flow router)
+     - 37,342 (synthesis, 89,623 cells)
 
 
 2. Records
@@ -231,6 +242,9 @@ given once the run reaches the stage that judges them.
   closed bank, row 0 after reset, EPOCH_REFS 0, reserved codes, WR_LAT to
   255, urgent walker, MBIST pin through a reset) from an empty build
   folder.
+- ``r17_window_refresh.rst``: the layout of the RTL with the hazard window
+  of ``HAZARD_DEPTH`` + 1 entries and the REF spacing of PRE and PREA,
+  and the functional sign-off of its sources.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same
