@@ -188,8 +188,8 @@ given once the run reaches the stage that judges them.
    * - r17
      - 00bc5b7 (flow inputs; ``make gds`` in its own flow folder, the
        window depth and refresh spacing RTL)
-     - routed clean; the repair after routing running when this table
-       was written
+     - routed clean; the repair after routing stopped in its router by
+       the end of the session, to be run again
      - flow report, extracted: -41.88 before the repair (func)
      - -313.67 before the repair
      - -9.28 ps before the repair (flow report, extracted)

@@ -85,7 +85,19 @@ Before the first round, on the extracted routed database, setup read
 to 126 ps. The first round buffered nets for slew and load, resized 64
 cells (53 of them by threshold voltage), cloned one, inserted 25 hold
 buffers and swapped 46 cells to another flavor. It then sent 440 nets to
-the router (r16: 245), which was running at 12:45.
+the router (r16: 245). The router started its passes at about 12:57, at
+up to 36.0 GB. Its pass 0 ended with 3,978 violations after 36 min 43 s
+(r16's repair router: 1,876), and pass 1 was at 80% with 1,209 left at
+14:04.
+
+5. State at the end of the session
+==================================
+
+The session ended at about 14:10, and with it the repair's router, so
+the repair stage has no stamp and runs again from the routed database
+(stamp ``route``) in the next session. Routing, fill and every stage
+before them are kept by their stamps in build/flow17. No GDS, sign-off
+run, own check, IR ECO or hand-off of r17 exists yet.
 
 4. Functional checks of the sources
 ===================================

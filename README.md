@@ -46,8 +46,10 @@ runs/r17_window_refresh.rst).
 (commit 00bc5b7) with `make gds NUM_CORES=8`. At this README's commit it
 was routed clean (0 violations after pass 4) and in the repair after
 routing, whose first round found setup -41.88 ps and hold -9.28 ps on the
-extracted routed design and sent 440 nets to the router. Its GDS, both
-sign-off runs, the IR ECO and the hand-off have not run. Run r16, the
+extracted routed design and sent 440 nets to the router. The end of the
+session stopped that router in its pass 1, so the repair stage runs again
+from the routed database next. Its GDS, both sign-off runs, the own
+checks, the IR ECO and the hand-off have not run. Run r16, the
 layout of the RTL before the last two changes, reached its GDS and own
 checks, but its sign-off run stopped twice before a verdict
 (runs/r16_mended_rtl.rst), so no sign-off verdict of the current RTL's
