@@ -292,14 +292,19 @@ CHECK_BUMPS    = CHECK_DB=$(ORFS_RESULTS)/2_floorplan.odb $(OPENROAD) scripts/ch
 # maps it reads, whatever that verdict was. The views and the MBIST
 # simulation are then built from the ECO's final database. The own checks
 # run one at a time beside the first sign-off run, and the hand-off beside
-# the second.
+# the second; the sign-off run is named first so that it starts at once.
 signoff: gds macro-lib bumps
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 own-checks signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run own-checks-serial || status=1; \
 	$(MAKE) --no-print-directory ir-eco || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-eco handoff || status=1; \
 	$(MAKE) --no-print-directory -k ir-report ir-compare-fails || status=1; \
 	exit $$status
+
+# The own checks one at a time, as one job beside the sign-off run
+.PHONY: own-checks-serial
+own-checks-serial:
+	$(MAKE) --no-print-directory -j1 -k own-checks
 
 # Hand-off from the ECO's final database
 .PHONY: handoff

@@ -79,25 +79,67 @@ r15's.
 3. Repair after routing
 =======================
 
+The first attempt at the repair stage ended with the session on 27
+December, in its router's pass 1. The stage ran again from the routed
+database (stamp ``route``) in ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record``, started at 15:43:38 UTC the same day with every
+earlier stage carried by its stamp (log lines "inputs unchanged"), and
+with nothing else running beside it. The repeat gave the same first round
+as the first attempt, cell for cell.
+
 Before the first round, on the extracted routed database, setup read
 -41.88 ps (TNS -313.67 ps) and hold -9.28 ps (TNS -58.03 ps), against
 -4.47 and +0.57 ps on r16, and some pins missed the 320 ps slew limit by up
-to 126 ps. The first round buffered nets for slew and load, resized 64
-cells (53 of them by threshold voltage), cloned one, inserted 25 hold
-buffers and swapped 46 cells to another flavor. It then sent 440 nets to
-the router (r16: 245). The router started its passes at about 12:57, at
-up to 36.0 GB. Its pass 0 ended with 3,978 violations after 36 min 43 s
-(r16's repair router: 1,876), and pass 1 was at 80% with 1,209 left at
-14:04.
+to 126 ps. Figures after each router are from the flow's own extraction
+of the routed database (func, SS for setup, FF for hold).
 
-5. State at the end of the session
-==================================
+.. list-table::
+   :header-rows: 1
 
-The session ended at about 14:10, and with it the repair's router, so
-the repair stage has no stamp and runs again from the routed database
-(stamp ``route``) in the next session. Routing, fill and every stage
-before them are kept by their stamps in build/flow17. No GDS, sign-off
-run, own check, IR ECO or hand-off of r17 exists yet.
+   * - Round (ends at, UTC)
+     - Repair
+     - Router
+     - After the router, extracted
+   * - 1 (17:29:35)
+     - 107 nets buffered for slew and load (77 buffers), 64 cells
+       resized (53 of them by threshold voltage), one cloned, 25 hold
+       buffers, 46 cells swapped to another flavor; 440 nets to route
+     - 1 h 25 min 10 s; 3,978, 310, 255, 7 and 0 violations after passes
+       0 to 4; up to 37.0 GB
+     - setup -46.44 ps (TNS -1,076.68 ps), hold +2.64 ps; one net's slew
+       460 ps and a group of pins on one net at up to 389 ps, over the
+       320 ps limit
+   * - 2 (19:11:40)
+     - 11 nets buffered for slew (9 buffers), 10 cells resized (5 by
+       threshold voltage), 5 hold buffers, 4 flavor swaps; 63 nets to
+       route
+     - 1 h 20 min 16 s; 569, 117, 111, 2 and 0 violations after passes 0
+       to 4; up to 37.3 GB
+     - setup +20.68 ps, hold +5.27 ps, TNS 0 for both, no slew or load
+       miss
+   * - 3 (19:16:24)
+     - found the design met (message FLW-0984), nothing repaired
+     - not run (message FLW-0958)
+     - as round 2
+
+After round 1's router, 11 nets were over the slew limit and the worst
+path read -46.44 ps (its path report was not read).
+Round 2's slew repair buffered those nets first, and its setup repair
+then began from -7.80 ps against its 20 ps margin. No router patch of
+either round touched a supply shape.
+
+The final database was written at 19:16:49 and the GDS at 19:25:02, 3 h
+41 min 24 s after the restart of the repair stage. It holds 94,433
+standard cells (as counted by the threshold-voltage check; r16: 92,655),
+13 macros of 25,855 um2, 11,630 timing repair buffers, 538 clock buffers
+and 357 clock gates.
+
+.. image:: r17_layout_closed.png
+
+The picture above (``scripts/layout_png.py`` on the final database) shows
+the placement by unit: tracker red, RIT blue, hazard window and timing
+checker green, swap sequencer yellow, copy buffer violet, MBIST grey,
+other logic teal, macros dark grey.
 
 4. Functional checks of the sources
 ===================================
@@ -110,3 +152,12 @@ of 16, in 5,091 s beside the router), coverage (3 of 3) and mutants (2
 of 2, in 6,045 s), with the survivors 2, 27, 91 and 96 of release 1.0
 (pending row mutant_survivors). The run ends SIGNOFF PARTIAL, as a run of
 four groups must.
+
+5. State at the end of the session
+==================================
+
+The session ended at about 14:10, and with it the repair's router, so
+the repair stage has no stamp and runs again from the routed database
+(stamp ``route``) in the next session. Routing, fill and every stage
+before them are kept by their stamps in build/flow17. No GDS, sign-off
+run, own check, IR ECO or hand-off of r17 exists yet.
