@@ -186,16 +186,21 @@ given once the run reaches the stage that judges them.
      - 0 router violations (flow and repair routers)
      - 37,146 (synthesis, 87,963 cells; 92,655 standard cells placed)
    * - r17
-     - 00bc5b7 (flow inputs; ``make gds`` in its own flow folder, the
-       window depth and refresh spacing RTL)
-     - routed clean; the repair after routing stopped in its router by
-       the end of the session, to be run again
-     - flow report, extracted: -41.88 before the repair (func)
-     - -313.67 before the repair
-     - -9.28 ps before the repair (flow report, extracted)
+     - 00bc5b7 (flow inputs; ``make gds`` in its own flow folder, then
+       ``make signoff`` from the stamps, the window depth and refresh
+       spacing RTL)
+     - GDS after two repair rounds; own checks pass except the clock
+       tree; the closed design's sign-off passed 10 groups (lock to
+       crossings) and was in its other groups at the end of the session,
+       no verdict; no IR ECO or hand-off yet
+     - sign-off timing reports, closed design: +39.0 (func, SS); flow
+       report, extracted: -41.88 before the repair, +20.68 after it
+     - 0 after the repair
+     - sign-off timing reports, closed design: +5.2 at FF; +5.27 after
+       the repair (flow report, extracted)
      - 0 (global route)
-     - 0 router violations (flow router)
-     - 37,342 (synthesis, 89,623 cells)
+     - 0 router violations (flow and repair routers)
+     - 37,342 (synthesis, 89,623 cells; 94,433 standard cells placed)
 
 
 2. Records

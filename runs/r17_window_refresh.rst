@@ -8,7 +8,11 @@ Run r17: layout of the window depth and refresh spacing RTL
 Run r17 lays out the RTL of commit 00bc5b7 with ``make gds NUM_CORES=8
 BUILD=build/flow17``, from an empty flow folder in the project's checkout,
 started at 08:35:43 UTC on 27 December 2026. It ran in a folder of its own
-because run r16's sign-off was still reading build/flow. Its flow inputs
+because run r16's sign-off was still reading build/flow. Before the repair stage
+ran again, r16's folder was renamed build/flow_r16 and r17's build/flow,
+the folder that the sign-off configuration and the own checks read; the
+stamps' content hashes matched the checkout, so no stage before the
+repair ran again. Its flow inputs
 are those of commit 00bc5b7, and later commits change only the bench, the
 documents, design.json and the README.
 
@@ -153,11 +157,90 @@ of 2, in 6,045 s), with the survivors 2, 27, 91 and 96 of release 1.0
 (pending row mutant_survivors). The run ends SIGNOFF PARTIAL, as a run of
 four groups must.
 
-5. State at the end of the session
+5. Own checks and sign-off of the closed design
+===============================================
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` went on to its first
+step, the own checks and the closed design's sign-off run with ``make
+-j2``. Make gave both slots to the 14 own checks, so the sign-off run had
+not started 4 minutes after the GDS. The make was stopped at 19:29, and
+the two parts were started side by side by hand, each as the Makefile
+runs it: ``make signoff-run SIGNOFF_ARGS=--record`` (log
+build/lead/r17_signoff.log) and the own checks one at a time (``make
+own-checks-serial``). The Makefile now names the sign-off run first and
+runs the own checks as that one job (commit 594a77f).
+
+The own checks of the closed design, each also rejecting its bad inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-floorplan``
+     - pass: outline 289.98 x 241.65 um (1.2000:1), starting utilization
+       54.75% (37,742 um2 of cells and macros)
+   * - ``make check-vt``
+     - pass: SLVT 6.98% of cells (6,591 of 94,433), limit 32%
+   * - ``make check-bumps``
+     - pass
+   * - ``make clock-tree``
+     - **fails**: ``clk`` 465.7/162.3 ps at SS, 374.9/134.7 at TT,
+       328.0/120.1 at FF against 350/80 (r16: 429.6/131.5 at SS);
+       ``clk_reg`` 168.6/28.8 ps at SS passes
+   * - ``make check-chains``
+     - pass: 17 chains, 14,564 scan flops
+   * - ``make scan-shift``, ``make reset-xsim``
+     - pass (reset: 10 of 10)
+
+The sign-off run of the closed design (``signoff/sparrow_rrs.toml``, -j 6)
+had passed lock, rebuilt, size, placement, structure, design (14 of 14),
+grid, equivalence (6 of 6), LVS (7 of 7) and crossings (12 of 12, in
+3,851 s) by 20:55; frozen and antenna are not applicable. Its timing
+reports, read from the run folder before the group's verdict, give the
+worst slack below (ns); the mbist mode's FF corner had not been written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +0.0390
+     - +0.2825
+     - +0.4268
+     - +0.0217
+     - +0.0134
+     - +0.0052
+   * - shift
+     - +0.0390
+     - +0.2825
+     - +0.4268
+     - +0.0217
+     - +0.0134
+     - +0.0052
+   * - mbist
+     - +0.0390
+     - +0.2825
+     - not written
+     - +0.0217
+     - +0.0134
+     - not written
+
+6. State at the end of the session
 ==================================
 
-The session ended at about 14:10, and with it the repair's router, so
-the repair stage has no stamp and runs again from the routed database
-(stamp ``route``) in the next session. Routing, fill and every stage
-before them are kept by their stamps in build/flow17. No GDS, sign-off
-run, own check, IR ECO or hand-off of r17 exists yet.
+The first session stopped the repair's router in its pass 1 (about 14:10
+on 27 December); the stage was run again as section 3 says. The second
+session lands while the closed design's sign-off run is still in its
+timing, routing, DRC, bench, gate simulation, coverage, mutant, IR and
+power groups, so that run ends with the session and gives no verdict.
+Every flow stage up to the GDS is kept by its stamp in build/flow. Still
+to run, in ``make signoff``'s order: the closed design's sign-off run
+again, then the IR ECO, its sign-off run, the hand-off views and MBIST on
+the ECO's netlist, and the IR table.

@@ -43,17 +43,17 @@ f0370d4 and 7f4669c, runs/r16_mended_rtl.rst and
 runs/r17_window_refresh.rst).
 
 **Run r17** (runs/r17_window_refresh.rst) lays out the current RTL
-(commit 00bc5b7) with `make gds NUM_CORES=8`. At this README's commit it
-was routed clean (0 violations after pass 4) and in the repair after
-routing, whose first round found setup -41.88 ps and hold -9.28 ps on the
-extracted routed design and sent 440 nets to the router. The end of the
-session stopped that router in its pass 1, so the repair stage runs again
-from the routed database next. Its GDS, both sign-off runs, the own
-checks, the IR ECO and the hand-off have not run. Run r16, the
-layout of the RTL before the last two changes, reached its GDS and own
-checks, but its sign-off run stopped twice before a verdict
-(runs/r16_mended_rtl.rst), so no sign-off verdict of the current RTL's
-layout exists yet.
+(commit 00bc5b7). Its repair after routing met setup (+20.68 ps) and hold
+(+5.27 ps) on the extracted routed design in two rounds, and its GDS holds
+94,433 standard cells (picture: runs/r17_layout_closed.png). Its own
+checks pass except the clock tree (`clk` 465.7/162.3 ps at SS against
+350/80). The closed design's sign-off run passed lock, rebuilt, size,
+placement, structure, design, grid, equivalence, LVS and crossings, and
+its timing reports read setup +39.0 ps at SS and hold +5.2 ps at FF; the
+end of the session stopped it in its other groups, so it has **no
+verdict**. The IR ECO, its sign-off run and the hand-off of r17 have not
+run. Run r16, the layout of the RTL before the last two changes, reached
+its GDS and own checks but no sign-off verdict (runs/r16_mended_rtl.rst).
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -64,8 +64,9 @@ purple, other logic teal.
 
 ## Signed off and open
 
-The current RTL is **not signed off**: its layout is run r17's, which had
-not reached its GDS when this README was written. No ECO script or patch is tied to release 1.0's layout:
+The current RTL is **not signed off**: its layout is run r17's, whose
+closed design's sign-off run had no verdict when this README was written
+(see above). No ECO script or patch is tied to release 1.0's layout:
 the IR ECO (eco/) and the route fix read each run's own drop maps and
 database, so the new layout runs them as they are.
 
@@ -98,7 +99,8 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Layout and sign-off of the current RTL: run r17 (see above).
+- Sign-off of the current RTL: run r17 has its GDS and own checks; its
+  sign-off runs, IR ECO and hand-off are still to run (see above).
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
@@ -120,7 +122,9 @@ Open, each with its row, figures and attempts in `signoff/pending`:
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
   310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
   ps at SS on the closed design, before the ECO spread the clock buffers
-  of its windows), with tree T13b. The 240 um trunk from
+  of its windows), with tree T13b. Run r17's closed design, the current
+  RTL's, reads 465.7/162.3 ps at SS, 374.9/134.7 at TT and 328.0/120.1
+  at FF. The 240 um trunk from
   the southwest pin and the 150 to 190 ps of the tree builder's levels
   below each tap keep the insertion delay above 350 ps
   (runs/c01_clock_tree_trials.rst).
