@@ -190,8 +190,9 @@ given once the run reaches the stage that judges them.
        ``make signoff`` from the stamps, the window depth and refresh
        spacing RTL)
      - GDS after two repair rounds; own checks pass except the clock
-       tree; the closed design's sign-off passed 10 groups (lock to
-       crossings) and was in its other groups at the end of the session,
+       tree; the closed design's sign-off passed 16 groups (slack and
+       electrical among them) and was in its other groups at the end of
+       the session,
        no verdict; no IR ECO or hand-off yet
      - sign-off timing reports, closed design: +39.0 (func, SS); flow
        report, extracted: -41.88 before the repair, +20.68 after it

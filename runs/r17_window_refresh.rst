@@ -195,10 +195,11 @@ The own checks of the closed design, each also rejecting its bad inputs:
 
 The sign-off run of the closed design (``signoff/sparrow_rrs.toml``, -j 6)
 had passed lock, rebuilt, size, placement, structure, design (14 of 14),
-grid, equivalence (6 of 6), LVS (7 of 7) and crossings (12 of 12, in
-3,851 s) by 20:55; frozen and antenna are not applicable. Its timing
-reports, read from the run folder before the group's verdict, give the
-worst slack below (ns); the mbist mode's FF corner had not been written.
+grid, equivalence (6 of 6), LVS (7 of 7), crossings (12 of 12, 3,851 s),
+parasitics (3 of 3), electrical (19 of 19), corners (14 of 14), slack (60
+of 60, 5,292 s), coverage (3 of 3) and macros (11 of 11, 7,331 s) by
+21:32; frozen and antenna are not applicable. Its timing reports, read
+from the run folder, give the worst slack below (ns); the mbist mode's FF corner had not been written.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +239,8 @@ worst slack below (ns); the mbist mode's FF corner had not been written.
 The first session stopped the repair's router in its pass 1 (about 14:10
 on 27 December); the stage was run again as section 3 says. The second
 session lands while the closed design's sign-off run is still in its
-timing, routing, DRC, bench, gate simulation, coverage, mutant, IR and
-power groups, so that run ends with the session and gives no verdict.
+other groups (routing, DRC, bench, gate simulation, mutants, IR, power,
+clocks, constraints and goals among them), so that run ends with the session and gives no verdict.
 Every flow stage up to the GDS is kept by its stamp in build/flow. Still
 to run, in ``make signoff``'s order: the closed design's sign-off run
 again, then the IR ECO, its sign-off run, the hand-off views and MBIST on

@@ -47,9 +47,10 @@ runs/r17_window_refresh.rst).
 (+5.27 ps) on the extracted routed design in two rounds, and its GDS holds
 94,433 standard cells (picture: runs/r17_layout_closed.png). Its own
 checks pass except the clock tree (`clk` 465.7/162.3 ps at SS against
-350/80). The closed design's sign-off run passed lock, rebuilt, size,
-placement, structure, design, grid, equivalence, LVS and crossings, and
-its timing reports read setup +39.0 ps at SS and hold +5.2 ps at FF; the
+350/80). The closed design's sign-off run passed 16 groups (lock,
+rebuilt, size, placement, structure, design, grid, equivalence, LVS,
+crossings, parasitics, electrical, corners, slack, coverage and macros),
+and its timing reports read setup +39.0 ps at SS and hold +5.2 ps at FF; the
 end of the session stopped it in its other groups, so it has **no
 verdict**. The IR ECO, its sign-off run and the hand-off of r17 have not
 run. Run r16, the layout of the RTL before the last two changes, reached
