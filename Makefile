@@ -45,7 +45,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/tcl/core_size.tcl flow/tcl/scan_replace.
                   flow/tcl/macro_place.tcl flow/tcl/pdn.tcl
 GPL_INPUTS      = $(STAMPS)/floorplan flow/tcl/pins.tcl flow/tcl/scan_stitch.tcl
 PLACE_INPUTS    = $(STAMPS)/gpl
-CTS_INPUTS      = $(STAMPS)/place flow/tcl/cts_pre.tcl flow/tcl/clock_trunk.tcl flow/tcl/post_cts.tcl
+CTS_INPUTS      = $(STAMPS)/place flow/clock_tree.mk flow/tcl/cts_pre.tcl flow/tcl/clock_trunk.tcl \
+                  flow/tcl/post_cts.tcl
 GRT_INPUTS      = $(STAMPS)/cts flow/tcl/grt_pre.tcl
 ROUTE_INPUTS    = $(STAMPS)/grt
 ROUTE_FIX_FILES = flow/tcl/route_fix.tcl scripts/route_fix/patch_touches.py

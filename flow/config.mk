@@ -135,47 +135,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/tcl/grt_pre.tcl
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# SLVT buffers throughout. Leaf clusters of 30 flops cut a level of the
-# tree (trial on run r03: bulk of the flops 360 to 380 ps at SS against 380
-# to 420 with the default clusters and BUFx4 leaves). Clusters up to 80 um
-# across left leaf nets with two sink groups 40 um apart, whose far sinks
-# were the latest and broke the clock slew limit; at 40 um, trial T1 on run
-# r08's placement read clk at SS 503.2 ps and 177.8 ps of skew at global
-# route against 535.7 and 210.7. -balance_levels is obsolete (CTS-0132).
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -sink_clustering_size 30 -sink_clustering_max_diameter 40 \
-                                -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-                                -root_buf BUFx24_ASAP7_75t_SL
-export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/cts_pre.tcl
-
-# Trunk from the pin to the root, and a tap for each floorplan region, cut
-# where longer than CLOCK_TAP_SPAN um, at its group's centre and fed from
-# the root over a repeater every TAP_BRANCH_SPACING um (clock_trunk.tcl).
-# Clock gates are cloned to drive local groups directly. The choices come
-# from tree trials T0 to T13 (runs/c01_clock_tree_trials.rst).
-export TRUNK_CELL             = BUFx24_ASAP7_75t_SL
-export TRUNK_SPACING          = 120
-export CLOCK_TAP_SPAN         = 90
-export TAP_CELL               = BUFx24_ASAP7_75t_SL
-export TAP_BRANCH_SPACING     = 80
-export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
-export CLOCK_GATE_SINKS       = 24
-export CLOCK_GATE_SPAN        = 30
-
-# After the tree, taps whose earliest sink lies more than TAP_SKEW_PS before
-# the latest sink of all are delayed by buffers of this cell (post_cts.tcl)
-export TAP_SKEW_PS            = 60
-export TAP_DELAY_CELL         = BUFx4f_ASAP7_75t_SL
-
-# SRAM clock pins farther than this from every leaf buffer get a tap of
-# their own at the root, with repeaters to the pin (post_cts.tcl)
-export MACRO_TAP_DISTANCE     = 70
-export MACRO_TAP_SPACING      = 60
-export MACRO_REPEATER_CELL    = BUFx12_ASAP7_75t_SL
-
-# The SDC is read again once the tree is built, so port budgets follow it
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_DIR)/tcl/post_cts.tcl
+# The clock tree settings have a file of their own, which only the clock
+# tree stage and those after it depend on
+include $(FLOW_DIR)/clock_tree.mk
 
 # ------------------------------------------------------------------------------
 # Final report

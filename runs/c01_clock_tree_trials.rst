@@ -378,3 +378,82 @@ sink, but still misses 350 ps. The trunk from the southwest pin reaches
 the root at about 162 ps, and each tap's tree below adds 150 to 190 ps.
 The tree builder's long-wire repair still found three long wires. T13b has
 not been routed and is not in the flow of run r10.
+
+Trials on run r17's placement
+=============================
+
+Run r17's closed design read ``clk`` at 465.7/162.3 ps at SS, against
+429.6/131.5 on run r16's. Its tree was read stage by stage with
+``scripts/trials/clock_paths.tcl`` (extracted, SS) and
+``scripts/trials/tap_windows.tcl`` (placement parasitics, as the flow
+balances the taps). The latest sinks were register clock pins under
+``clk_tap_east_1``, whose own tree spread from 307.2 to 367.4 ps before
+balancing. Its clock gates hang on a tree of their own beside the
+registers' tree, and one gate sat a level above the rest. The balancing
+then delayed it by five buffers until its earliest sink lay within 60 ps
+of the latest tap, which took its latest sink to 435.4 ps, 7.7 ps past
+every other tap. The tap hung directly on the root's net, as did two
+others within 80 um of the root, and its first delay buffer, 90 um away
+at the end of that net, saw a slew of 146 ps at SS. The root's stage took
+42 ps to every other tap. The earliest sinks were hazard-window registers
+under clock gates of ``clk_tap_south_2`` at 327.1 ps (rising, late), which
+the balancing left 58 ps before the latest tap.
+
+The following trials rebuild the tree on r17's placement, which run r18
+repeats cell for cell (the same HPWL after detailed placement, 802,380.0
+um). T14 and T16 to T18 ran ``scripts/trials/tree_trial.sh`` (tree
+without timing repair, global route without repair, 4 threads); T15 is the
+first tree stage of run r18 (with the flow's repair), stopped in the
+detailed router's first pass once its global route had been read. The
+tap windows are those that the balancing reads (placement parasitics,
+rising edge, no dummy loads); the last column is ``make clock-tree``'s
+script at SS on the global route, against 524.9/170.4 ps for r17's own
+tree and 503.7/150.5 for r16's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tree
+     - Sinks after balancing, placement (ps)
+     - Global route, SS, insertion / skew (ps)
+   * - T14
+     - every tap fed over a repeater at the root, then repeaters at most
+       80 um apart (before, a tap within 80 um of the root hung on its
+       net, and a tap beyond had its first repeater at the root and its
+       last wire twice the spacing); no tap delayed past the latest tap
+       before balancing; taps delayed until within 30 ps of it
+       (``TAP_SKEW_PS``, 60 before)
+     - 350.3 to 423.2
+     - 477.0 / 123.9
+   * - T15
+     - as T14, and then each leaf (a buffer or clock gate that drives only
+       register and SRAM clock pins) delayed in the same way: 331 buffers
+       on 245 of 683 leaves
+     - 385.3 to 421.8
+     - 499.5 / 129.2
+   * - T16
+     - as T15 with repeaters at most 40 um apart
+     - not read
+     - 518.2 / 113.6
+   * - T17
+     - as T16 without the leaf delays
+     - 381.1 to 454.1
+     - 518.0 / 130.4
+   * - T18
+     - as T15 with repeaters at most 60 um apart: 284 leaf buffers
+     - 406.6 to 436.2
+     - 491.6 / 101.7
+
+With 80 um between repeaters the branch to ``clk_tap_east_1`` was one
+wire of 75 um, which reached the tap's first delay buffer at global route
+with a slew of 102 ps (T14) and took 61 ps, where the balancing had read
+it much faster; that tap came latest in T14 and T15. In T15 the leaves
+delayed under it took it 22 ps later still. With 40 um a branch had up to
+four repeaters, and T16 and T17 came 27 ps later than T18. With 60 um
+(T18) the sinks at global route lay within 450 to 492 ps on the falling
+edge, against 400 to 477 ps in T14, and the latest sinks
+are clock-gated registers under ``clk_tap_rit_2``, at the end of three
+branch stages of about 42 ps each. T18 is the tree of run r18. On runs
+r16 and r17 the closed design read 15% and 11% below the global route's
+insertion delay and 13% and 5% below its skew.

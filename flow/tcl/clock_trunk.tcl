@@ -244,10 +244,13 @@ foreach region $regions {
 # where one net to all the regions needed long-wire repair buffers.
 #
 # With TAP_BRANCH_SPACING set, each tap stands at its group's centre
-# instead, fed from the root over repeaters of the trunk cell spaced that
-# far apart on an L-shaped path. The tree builder otherwise moves the taps
-# towards their groups and leaves one net from the root across the die,
-# which its long-wire repair buffers (run r10).
+# instead, fed from the root over repeaters of the trunk cell on an
+# L-shaped path: the first at the root, the others spaced at most that far
+# apart. The tree builder otherwise moves the taps towards their groups and
+# leaves one net from the root across the die, which its long-wire repair
+# buffers (run r10). Every tap has its repeater at the root, so that the
+# root's own net carries no long wire, which would slow the edge at every
+# tap and reach its own tap with a slew of over 100 ps.
 set tap_master [$db findMaster $::env(TAP_CELL)]
 set ::tap_nets {}
 set ::tap_buffers {}
@@ -256,11 +259,11 @@ set branch_spacing [expr {[info exists ::env(TAP_BRANCH_SPACING)] ? $::env(TAP_B
 
 proc place_branch {tap root_net region root_x root_y x y spacing} {
     set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
-    set stages [expr {int(ceil($length / $spacing)) - 1}]
+    set stages [expr {max(1, int(ceil($length / $spacing)))}]
     set parent $root_net
     set master [[ord::get_db] findMaster $::env(TRUNK_CELL)]
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set along [expr {$length * $stage / double($stages + 1)}]
+        set along [expr {$length * $stage / double($stages)}]
         set horizontal [expr {abs($x - $root_x)}]
         if {$along <= $horizontal} {
             set px [expr {$root_x + ($x > $root_x ? $along : -$along)}]

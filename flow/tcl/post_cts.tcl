@@ -172,10 +172,13 @@ proc ::tap_window {tap} {
 }
 
 # The tree builder balances each tap's tree on its own, so the taps differ
-# by their depth and spread. A tap is only ever delayed, so the latest
-# arrival of all sets the insertion delay. Each tap whose earliest arrival
-# lies more than TAP_SKEW_PS before that gets delay buffers ahead of it,
-# one at a time and timed again after each.
+# by their depth and spread. A tap is only ever delayed, and never past the
+# latest arrival of all before balancing, which sets the insertion delay.
+# Each tap whose earliest arrival lies more than TAP_SKEW_PS before that
+# gets delay buffers ahead of it, one at a time and timed again after each.
+# A buffer that takes the tap's latest sink past the latest of all is taken
+# out again, and the tap keeps the delay it had, so that a tap whose own
+# tree spreads wider than TAP_SKEW_PS never raises the insertion delay.
 set skew_target $::env(TAP_SKEW_PS)
 set delay_master $::env(TAP_DELAY_CELL)
 set latest -1e9
@@ -186,20 +189,153 @@ foreach tap $::tap_buffers {
     set latest [expr {max($latest, [lindex $window 1])}]
     utl::info FLW 943 [format "post_cts: %-18s %6.1f to %6.1f ps before balancing" [$tap getName] {*}$window]
 }
+
+# Undo the delay buffer that drives a clock input pin (an odb iterm): the
+# pin is fed from the buffer's input net again
+proc ::remove_delay_buffer {pin name} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || [string first $name [[$driver getInst] getName]] != 0} {
+        utl::error FLW 946 "post_cts: delay buffer $name not found"
+    }
+    set buffer [$driver getInst]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    $pin disconnect
+    $pin connect $input
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
 foreach tap $::tap_buffers window $windows {
     lassign $window low high
     set count 0
     while {$latest - $low > $skew_target && $count < 16} {
         incr count
         lassign [$tap getLocation] x y
+        set name "[$tap getName]_delay$count"
         insert_buffer -buffer_cell $delay_master -load_pins [list [get_pins [$tap getName]/A]] \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-            -buffer_name "[$tap getName]_delay$count" -net_name "[$tap getName]_delay_net$count"
+            -buffer_name $name -net_name "[$tap getName]_delay_net$count"
         estimate_parasitics -placement
-        lassign [tap_window $tap] low high
+        set delayed [tap_window $tap]
+        if {[lindex $delayed 1] > $latest} {
+            # insert_buffer may add a number to the name that it is given
+            remove_delay_buffer [$tap findITerm A] $name
+            estimate_parasitics -placement
+            incr count -1
+            break
+        }
+        lassign $delayed low high
     }
     utl::info FLW 944 [format "post_cts: %-18s %6.1f to %6.1f ps with %d delay buffers" [$tap getName] $low $high $count]
 }
+
+# ------------------------------------------------------------------------------
+# Leaves at equal arrival
+# ------------------------------------------------------------------------------
+
+# Below each tap the leaves still differ: the tree builder hangs the clock
+# gates on a tree of their own beside the registers' tree, and a leaf's own
+# load sets its last stage. A leaf is a buffer or clock gate whose net
+# drives only register and SRAM clock pins. Each leaf whose earliest sink
+# lies more than LEAF_SKEW_PS (by default TAP_SKEW_PS) before the latest
+# arrival of all gets a delay
+# buffer ahead of its clock input in each round, all leaves timed
+# together after it. A leaf whose latest sink that buffer takes past the
+# latest arrival of all loses it again and is done.
+proc ::clock_leaves {} {
+    set leaves [dict create]
+    set nets {}
+    foreach tap $::tap_buffers { lappend nets [[$tap findITerm Y] getNet] }
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set sinks {}
+        set inner 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master]} {
+                set next [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set next [[$inst findITerm GCLK] getNet]
+            } else {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            if {$next ne "NULL"} {
+                lappend nets $next
+                incr inner
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {[llength $sinks] && !$inner && $driver ne "NULL"} {
+            dict set leaves [[$driver getInst] getName] $sinks
+        }
+    }
+    return $leaves
+}
+
+proc ::leaf_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+# The delay buffers take the tree builder's prefix, so that the IR ECO
+# spreads them with the tree's own buffers
+set leaf_target [expr {[info exists ::env(LEAF_SKEW_PS)] ? $::env(LEAF_SKEW_PS) : $skew_target}]
+set leaves [clock_leaves]
+set open_leaves [dict keys $leaves]
+set leaf_index [dict create]
+set index 0
+foreach name $open_leaves { dict set leaf_index $name [incr index] }
+set leaf_buffers 0
+for {set round 1} {$round <= 8 && [llength $open_leaves]} {incr round} {
+    set delayed {}
+    foreach name $open_leaves {
+        set low 1e9
+        foreach sink [dict get $leaves $name] {
+            set low [expr {min($low, [sta::pin_property [get_pins $sink] arrival_max_rise])}]
+        }
+        if {$latest - $low <= $leaf_target} continue
+        set inst [$block findInst $name]
+        set pin [leaf_input $inst]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $delay_master \
+            -load_pins [list [get_pins $name/[[$pin getMTerm] getName]]] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name "clkbuf_leaf_delay_[dict get $leaf_index $name]_$round" \
+            -net_name "clknet_leaf_delay_[dict get $leaf_index $name]_$round"
+        lappend delayed $name
+    }
+    estimate_parasitics -placement
+    set open_leaves {}
+    set undone 0
+    foreach name $delayed {
+        set high -1e9
+        foreach sink [dict get $leaves $name] {
+            set high [expr {max($high, [sta::pin_property [get_pins $sink] arrival_max_rise])}]
+        }
+        if {$high > $latest} {
+            remove_delay_buffer [leaf_input [$block findInst $name]] \
+                "clkbuf_leaf_delay_[dict get $leaf_index $name]_$round"
+            incr undone
+        } else {
+            lappend open_leaves $name
+        }
+    }
+    if {$undone} { estimate_parasitics -placement }
+    incr leaf_buffers [expr {[llength $delayed] - $undone}]
+    utl::info FLW 947 "post_cts: leaf round $round, [llength $delayed] leaves delayed, $undone of them undone"
+}
+set low 1e9
+set high -1e9
+foreach tap $::tap_buffers {
+    lassign [tap_window $tap] tap_low tap_high
+    set low [expr {min($low, $tap_low)}]
+    set high [expr {max($high, $tap_high)}]
+}
+utl::info FLW 948 [format "post_cts: %d leaves, %d leaf delay buffers, sinks %.1f to %.1f ps" \
+    [dict size $leaves] $leaf_buffers $low $high]
 
 # ------------------------------------------------------------------------------
 # Timing repair
