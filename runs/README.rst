@@ -190,10 +190,10 @@ given once the run reaches the stage that judges them.
        ``make signoff`` from the stamps, the window depth and refresh
        spacing RTL)
      - GDS after two repair rounds; own checks pass except the clock
-       tree; the closed design's sign-off passed 16 groups (slack and
-       electrical among them) and was in its other groups at the end of
-       the session,
-       no verdict; no IR ECO or hand-off yet
+       tree, which reads behind the listed miss (465.7/162.3 ps at SS);
+       the closed design's sign-off passed 16 groups (slack and
+       electrical among them) and stopped with the session, no verdict;
+       superseded by r18 for its clock tree
      - sign-off timing reports, closed design: +39.0 (func, SS); flow
        report, extracted: -41.88 before the repair, +20.68 after it
      - 0 after the repair
@@ -202,6 +202,17 @@ given once the run reaches the stage that judges them.
      - 0 (global route)
      - 0 router violations (flow and repair routers)
      - 37,342 (synthesis, 89,623 cells; 94,433 standard cells placed)
+   * - r18
+     - 77d5d06 (flow inputs; ``make gds`` in the checkout from r17's
+       placement stamps, r17's RTL with tree T18)
+     - detailed routing (running at the end of the session); tree read
+       491.8/101.8 ps at SS at global route
+     - global route with repair: +12.18 against its 10 ps margin
+     - not read
+     - +10.00 at global route (its margin)
+     - 0 (global route)
+     - not run
+     - as r17 (the same synthesis and placement)
 
 
 2. Records
@@ -251,6 +262,9 @@ given once the run reaches the stage that judges them.
 - ``r17_window_refresh.rst``: the layout of the RTL with the hazard window
   of ``HAZARD_DEPTH`` + 1 entries and the REF spacing of PRE and PREA,
   and the functional sign-off of its sources.
+- ``r18_clock_tree.rst``: the current RTL with tree T18 (a repeater at
+  the root for every tap, bounded tap balancing and leaf balancing), the
+  layout to be signed off for it.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same

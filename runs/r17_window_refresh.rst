@@ -241,7 +241,8 @@ on 27 December); the stage was run again as section 3 says. The second
 session lands while the closed design's sign-off run is still in its
 other groups (routing, DRC, bench, gate simulation, mutants, IR, power,
 clocks, constraints and goals among them), so that run ends with the session and gives no verdict.
-Every flow stage up to the GDS is kept by its stamp in build/flow. Still
-to run, in ``make signoff``'s order: the closed design's sign-off run
-again, then the IR ECO, its sign-off run, the hand-off views and MBIST on
-the ECO's netlist, and the IR table.
+Run r17 is not taken further: its clock tree reads behind the figures
+listed for the clock-tree miss (section 5), and run r18
+(``r18_clock_tree.rst``) lays out the same RTL with a new tree. The
+causes found on r17's tree are in ``c01_clock_tree_trials.rst`` (trials
+on run r17's placement).

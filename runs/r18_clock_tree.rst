@@ -1,0 +1,131 @@
+==========================================
+Run r18: the current RTL with the new tree
+==========================================
+
+1. Run
+======
+
+Run r18 lays out the RTL of commit 00bc5b7, the same RTL as run r17,
+with the clock tree of commit 77d5d06 (tree T18 of
+``runs/c01_clock_tree_trials.rst``). Run r17's closed design read ``clk``
+at 465.7/162.3 ps at SS, 374.9/134.7 at TT and 328.0/120.1 at FF, behind
+the figures listed for the clock-tree miss (428.3/113.2, 350.1/97.8 and
+310.2/91.9 ps on release 1.0's database after its IR ECO), so r17 is not
+taken further and r18 is the layout to be signed off for the current RTL.
+
+The tree's changes against r17, each from the cause found on r17's tree
+(``runs/c01_clock_tree_trials.rst``, trials on run r17's placement):
+
+- every region tap is fed over a repeater at the root and further
+  repeaters at most 60 um apart (``TAP_BRANCH_SPACING``, 80 before); a tap
+  within 80 um of the root no longer hangs on the root's own net;
+- a tap's delay buffers never take its latest sink past the latest tap
+  before balancing (on r17 one tap was delayed 7.7 ps past every other),
+  and taps are delayed until within 30 ps of it (``TAP_SKEW_PS``, 60
+  before);
+- after the taps, each leaf (a buffer or clock gate that drives only
+  register and SRAM clock pins) is delayed in the same way;
+- the clock tree settings are in ``flow/clock_tree.mk``, which only the
+  clock tree stage and later stages hash.
+
+The run is ``make gds NUM_CORES=8`` in the project's checkout, with r17's
+folder kept as build/flow_r17. Its first tree (T15, repeaters at most 80
+um apart) was stopped in the detailed router's first pass, once its
+global route read 499.5/129.2 ps, worse than T14's 477.0/123.9 without
+leaf delays. The clock tree settings then moved to their own file, which
+changed ``flow/config.mk`` and so ran synthesis and placement again; they
+gave r17's placement cell for cell (HPWL after detailed placement
+802,380.0 um in r17 and in both passes of r18). The run's stages from
+the clock tree on started at 02:40 UTC on 28 December 2026.
+
+2. Clock tree and global route
+==============================
+
+The tree stage's balancing, from its log (placement parasitics, rising
+edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Before balancing (ps)
+     - After (ps)
+     - Delay buffers
+   * - ``clk_tap_south_1``
+     - 378.7 to 419.6
+     - 393.2 to 434.2
+     - 1
+   * - ``clk_tap_south_2``
+     - 373.6 to 395.5
+     - 401.7 to 423.6
+     - 2
+   * - ``clk_tap_south_3``
+     - 369.9 to 413.6
+     - 385.3 to 429.1
+     - 1
+   * - ``clk_tap_south_4``
+     - 387.8 to 420.0
+     - 402.7 to 434.9
+     - 1
+   * - ``clk_tap_rit_1``
+     - 381.5 to 395.1
+     - 409.0 to 422.6
+     - 2
+   * - ``clk_tap_rit_2``
+     - 403.0 to 421.8
+     - 417.2 to 436.0
+     - 1
+   * - ``clk_tap_tracker_1``
+     - 325.7 to 345.5
+     - 413.9 to 433.8
+     - 6
+   * - ``clk_tap_tracker_2``
+     - 378.6 to 407.9
+     - 394.0 to 423.4
+     - 1
+   * - ``clk_tap_east_1``
+     - 338.5 to 398.7
+     - 367.9 to 428.0
+     - 2
+   * - ``clk_tap_east_2``
+     - 410.0 to 437.5
+     - 410.0 to 437.5
+     - 0
+   * - ``clk_tap_macro_5_0``
+     - 372.6
+     - 417.1
+     - 3
+   * - ``clk_tap_macro_7_0``
+     - 346.3
+     - 419.3
+     - 5
+
+The leaf balancing then delayed 219, 64 and 1 leaves in three rounds (284
+buffers on 683 leaves, none undone), and the sinks lay from 406.6 to
+436.2 ps. The tree stage ended at 03:03:26 (23 min 13 s, 2.2 GB), with the
+repair after the tree inserting 3,167 hold buffers (r17: 3,157).
+
+Global routing with repair ended at 03:36:01 (32 min 33 s, 3.8 GB), with
+no overflow (M2 37.8%, M3 38.9% used), 443 buffers on 226 nets for slew
+and load, 19 setup buffers and 297 hold buffers (r17: 735), and setup and
+hold met at their 10 ps margins (+12.18 and +10.00 ps). ``make
+clock-tree``'s script at SS on the global route reads ``clk`` at 491.8 ps
+of insertion and 101.8 ps of skew (r17: 524.9/170.4, r16: 503.7/150.5);
+the latest sinks are clock-gated registers under ``clk_tap_rit_2``, and
+the earliest on the falling edge are hazard-window registers. ``clk_reg`` reads 205.3/32.6 ps.
+These equal trial T18's (491.6/101.7). Detailed routing started at
+03:36.
+
+3. State at the end of the session
+==================================
+
+Detailed routing (8 threads) started at 03:36 UTC and was running when
+this record was written; r18 has no routed database, GDS, own checks or
+sign-off yet. Every stage up to global routing is kept by its stamp in
+build/flow. Still to run, in ``make signoff``'s order: detailed routing,
+the repair after routing, the final database and GDS, the own checks and
+the closed design's sign-off run, the IR ECO, its sign-off run, the
+hand-off views and MBIST on the ECO's netlist, and the IR table. The
+clock-tree check is to be read on the closed design and on the database
+after the IR ECO, against 428.3/113.2 ps at SS, 350.1/97.8 at TT and
+310.2/91.9 at FF.

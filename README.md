@@ -42,19 +42,24 @@ that fails on the RTL before it and passes on the current one (commits
 f0370d4 and 7f4669c, runs/r16_mended_rtl.rst and
 runs/r17_window_refresh.rst).
 
-**Run r17** (runs/r17_window_refresh.rst) lays out the current RTL
-(commit 00bc5b7). Its repair after routing met setup (+20.68 ps) and hold
-(+5.27 ps) on the extracted routed design in two rounds, and its GDS holds
-94,433 standard cells (picture: runs/r17_layout_closed.png). Its own
-checks pass except the clock tree (`clk` 465.7/162.3 ps at SS against
-350/80). The closed design's sign-off run passed 16 groups (lock,
-rebuilt, size, placement, structure, design, grid, equivalence, LVS,
-crossings, parasitics, electrical, corners, slack, coverage and macros),
-and its timing reports read setup +39.0 ps at SS and hold +5.2 ps at FF; the
-end of the session stopped it in its other groups, so it has **no
-verdict**. The IR ECO, its sign-off run and the hand-off of r17 have not
-run. Run r16, the layout of the RTL before the last two changes, reached
-its GDS and own checks but no sign-off verdict (runs/r16_mended_rtl.rst).
+**Run r17** (runs/r17_window_refresh.rst) laid out the current RTL
+(commit 00bc5b7) to its GDS, with setup (+20.68 ps) and hold (+5.27 ps)
+met on the extracted routed design. Its clock tree read `clk` at
+465.7/162.3 ps at SS, behind the figures listed for the clock-tree miss
+(428.3/113.2 ps, below), so r17 is not taken to sign-off. The tree's
+causes were found on r17's database and mended in the flow (commit
+77d5d06, runs/c01_clock_tree_trials.rst): every tap now has a repeater at
+the root, no tap or leaf is delayed past the latest tap, and each leaf is
+balanced after the taps. On r17's placement the new tree read
+491.6/101.7 ps at SS at global route, against 524.9/170.4 for r17's tree.
+
+**Run r18** (runs/r18_clock_tree.rst) lays out the same RTL with the new
+tree. Its tree and global route read `clk` at 491.8/101.8 ps at SS at
+global route, with no overflow and setup and hold met at their 10 ps
+margins. Its detailed routing started at 03:36 UTC on 28 December and had
+not ended when this README was written, so r18 has no GDS, own checks or
+sign-off verdict yet, and whether its tree meets the listed figures is
+open.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -65,11 +70,11 @@ purple, other logic teal.
 
 ## Signed off and open
 
-The current RTL is **not signed off**: its layout is run r17's, whose
-closed design's sign-off run had no verdict when this README was written
-(see above). No ECO script or patch is tied to release 1.0's layout:
-the IR ECO (eco/) and the route fix read each run's own drop maps and
-database, so the new layout runs them as they are.
+The current RTL is **not signed off**: its layout is run r18's, which
+had not reached its GDS when this README was written (see above). No ECO
+script or patch is tied to release 1.0's layout: the IR ECO (eco/) and
+the route fix read each run's own drop maps and database, so the new
+layout runs them as they are.
 
 Release 1.0 is **not signed off**. Both sign-off runs of r14 end **SIGNOFF
 OPEN** with one open item, the workload goal of 1,000 requests per 1,000
@@ -100,8 +105,9 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Sign-off of the current RTL: run r17 has its GDS and own checks; its
-  sign-off runs, IR ECO and hand-off are still to run (see above).
+- Sign-off of the current RTL: run r18 is its layout; its routing,
+  repair, GDS, own checks, sign-off runs, IR ECO and hand-off are still to
+  run (see above).
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
@@ -123,11 +129,12 @@ Open, each with its row, figures and attempts in `signoff/pending`:
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
   310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
   ps at SS on the closed design, before the ECO spread the clock buffers
-  of its windows), with tree T13b. Run r17's closed design, the current
-  RTL's, reads 465.7/162.3 ps at SS, 374.9/134.7 at TT and 328.0/120.1
-  at FF. The 240 um trunk from
-  the southwest pin and the 150 to 190 ps of the tree builder's levels
-  below each tap keep the insertion delay above 350 ps
+  of its windows), with tree T13b. The current RTL's layout must read no
+  more than these; run r17's closed design read 465.7/162.3 ps at SS,
+  374.9/134.7 at TT and 328.0/120.1 at FF, and run r18 has the new tree
+  T18 (491.6/101.7 ps at SS at global route on r17's placement). The 240
+  um trunk from the southwest pin and the 150 to 190 ps of the tree
+  builder's levels below each tap keep the insertion delay above 350 ps
   (runs/c01_clock_tree_trials.rst).
 - RIT capacity: at least 4,016 swaps per epoch (median 4,054) over 500
   seeds of the reference model against 4,096; the swap rate, 3,492 swaps
