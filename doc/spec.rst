@@ -802,12 +802,16 @@ a trunk of 240 um before the tree spreads. The tree is built in three parts
    columns, the RIT and tracker columns, and the window, sequencer and copy
    path east of them), and a region longer than 90 um is cut in the middle
    of its long side, which gives ten groups. Each group has a tap buffer at
-   the root, so the root's own net stays short, and the tree builder builds
-   one tree below each tap with leaf clusters of at most 30 flops within
-   40 um.
-3. After the tree, a tap whose earliest sink lies more than 60 ps before the
-   latest sink of all gets delay buffers ahead of it. Taps are only ever
-   delayed, so the latest sink sets the insertion delay.
+   its centre, fed over a repeater at the root and further repeaters at
+   most 60 um apart, so the root's own net stays short, and the tree
+   builder builds one tree below each tap with leaf clusters of at most 30
+   flops within 40 um.
+3. After the tree, a tap whose earliest sink lies more than 30 ps before the
+   latest sink of all gets delay buffers ahead of it, but none that takes
+   its own latest sink past that. Each leaf buffer or clock gate that
+   drives only register and SRAM clock pins is then delayed in the same
+   way. Taps and leaves are only ever delayed, so the latest sink before
+   balancing sets the insertion delay.
 
 Each clock gate is cloned to drive at most 24 flops within 30 um, so that
 a gate stands at the level of a leaf buffer instead of heading a tree of its
@@ -820,7 +824,11 @@ the way to its pin, and is balanced with the region taps.
 
 The following table gives the budget at SS, with the stage delays read from
 the global-route trials of run record c01 (T7 on the placement of the
-frozen RTL, T10b on run r09's placement).
+frozen RTL, T10b on run r09's placement). The tree of the flow, T18,
+reached its latest sink at 458.0 ps on the rising edge at global route on
+run r17's placement, and ``make clock-tree``'s script, which takes the
+falling edge too, read 491.6 ps of insertion delay and 101.7 ps of skew
+there.
 
 =====================================  ============  ==============  ==============
 Item                                   Planned       Trial T7        Trial T10b
