@@ -10,35 +10,12 @@
 # stage by stage: driver cell, fanout, the half-perimeter of the net's pins,
 # wire capacitance, and arrival and slew at the stage's input.
 
-set corner $::env(CORNER)
 set paths [expr {[info exists ::env(PATHS)] ? $::env(PATHS) : 12}]
-source [file join [file dirname [info script]] .. read_corner.tcl]
-
-read_db $::env(CHECK_DB)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-set ::env(FLOW_DIR) [pwd]/flow
-set ::clock_tree_built 1
-source flow/sdc/func.sdc
+source [file join [file dirname [info script]] load_tree.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-if {[grt::have_detailed_route $block]} {
-    set parasitics extracted
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    close [file tempfile spef sparrow_rrs.spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
-} elseif {[grt::have_routes]} {
-    set parasitics global-route
-    estimate_parasitics -global_routing
-} else {
-    set parasitics placement
-    estimate_parasitics -placement
-}
 puts "clock_paths: $corner, $parasitics parasitics"
 
 set core [$block getCoreArea]

@@ -5,18 +5,13 @@
 #
 # Reads the tree at placement parasitics, as post_cts.tcl balances it, and
 # gives for each tap (and the clk_reg tree) the earliest and latest rising
-# arrival of its free register sinks, of its gated sinks and of its SRAM
-# clock pins, and of its clock gates' CLK pins (kind icg), with the number of levels from the tap to each.
+# arrival of its free register sinks, of its gated sinks, of its SRAM
+# clock pins and of its clock gates' CLK pins (kind icg), with the number
+# of levels from the tap to each. Dummy loads of the tree builder
+# (clkload*) count as free sinks.
 
-set corner $::env(CORNER)
-source [file join [file dirname [info script]] .. read_corner.tcl]
-read_db $::env(CHECK_DB)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_wire_rc -clock -layer M5
-set ::env(FLOW_DIR) [pwd]/flow
-set ::clock_tree_built 1
-source flow/sdc/func.sdc
-estimate_parasitics -placement
+set placement_parasitics 1
+source [file join [file dirname [info script]] load_tree.tcl]
 
 set block [ord::get_db_block]
 set windows [dict create]
