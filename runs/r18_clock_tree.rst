@@ -116,6 +116,40 @@ the earliest on the falling edge are hazard-window registers. ``clk_reg`` reads 
 These equal trial T18's (491.6/101.7). Detailed routing started at
 03:36.
 
+The same script at TT and FF on the global route, against run r16's
+global route and closed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - r18, global route (ps)
+     - r16, global route (ps)
+     - r16, closed design (ps)
+     - Listed figure (ps)
+   * - SS
+     - 491.8 / 101.8
+     - 503.7 / 150.5
+     - 429.6 / 131.5
+     - 428.3 / 113.2
+   * - TT
+     - 395.4 / 87.0
+     - 414.7 / 133.9
+     - 349.0 / 114.4
+     - 350.1 / 97.8
+   * - FF
+     - 347.2 / 81.4
+     - 368.1 / 125.7
+     - 308.2 / 105.9
+     - 310.2 / 91.9
+
+On r16 the closed design read 84% to 85% of the global route's insertion
+delay and 84% to 87% of its skew; on r17, 89% and 95% at SS. At r16's
+ratios r18's closed design would read about 420/89 ps at SS, 333/74 at TT
+and 291/68 at FF, and at r17's about 436/97 at SS. These are estimates
+only: the routed figures are to be read on the closed design and after
+the IR ECO.
+
 3. State at the end of the session
 ==================================
 
