@@ -153,9 +153,11 @@ the IR ECO.
 3. State at the end of the session
 ==================================
 
-Detailed routing (8 threads) started at 03:36 UTC and was running when
-this record was written; r18 has no routed database, GDS, own checks or
-sign-off yet. Every stage up to global routing is kept by its stamp in
+Detailed routing (8 threads) started at 03:36 UTC. Its pass 0 left
+27,972 violations (r17: 28,921), and its pass 1 was at 80% with 7,488
+at 05:22 UTC, when this record was written; r18 has no routed database,
+GDS, own checks or sign-off yet, and the end of the session stops the
+router. Every stage up to global routing is kept by its stamp in
 build/flow. Still to run, in ``make signoff``'s order: detailed routing,
 the repair after routing, the final database and GDS, the own checks and
 the closed design's sign-off run, the IR ECO, its sign-off run, the

@@ -56,10 +56,12 @@ balanced after the taps. On r17's placement the new tree read
 **Run r18** (runs/r18_clock_tree.rst) lays out the same RTL with the new
 tree. Its tree and global route read `clk` at 491.8/101.8 ps at SS at
 global route, with no overflow and setup and hold met at their 10 ps
-margins. Its detailed routing started at 03:36 UTC on 28 December and had
-not ended when this README was written, so r18 has no GDS, own checks or
-sign-off verdict yet, and whether its tree meets the listed figures is
-open.
+margins (at TT 395.4/87.0 and at FF 347.2/81.4 ps, against r16's
+414.7/133.9 and 368.1/125.7 at global route). Its detailed routing
+started at 03:36 UTC on 28 December and was in its second pass (27,972
+violations after the first) when this README was written, so r18 has no
+GDS, own checks or sign-off verdict yet, and whether its tree meets the
+listed figures on the closed design and after the IR ECO is open.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
