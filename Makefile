@@ -88,6 +88,10 @@ eco_SETTINGS        = ECO=$(ECO) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
                       ECO_ELECTRICAL_BUFFER=$(ECO_ELECTRICAL_BUFFER) ECO_ROUNDS=$(ECO_ROUNDS)
 
 # $(call stage,NAME,INPUTS,RESULT,COMMAND)
+# COMMAND may be a list of commands joined by &&, whose failures the shell's
+# -e does not catch but the last one's: the stage stops on any of them and
+# writes no stamp, so that no later stage reads a result that a failed
+# command left behind (make stage-test).
 define stage
 	@mkdir -p $(STAMPS)
 	@hash=$$( { cat $(2); echo '$(strip $(STAGE_SETTINGS) $($(1)_SETTINGS))'; } | sha256sum | cut -c1-64); \
@@ -95,7 +99,7 @@ define stage
 	    echo "$(1): inputs unchanged"; \
 	else \
 	    rm -f $(STAMPS)/$(1); \
-	    $(4); \
+	    { $(4); } || { echo "$(1): failed, no stamp written"; exit 1; }; \
 	    echo "$$hash" > $(STAMPS)/$(1); \
 	fi
 endef
@@ -568,8 +572,24 @@ clean:
 
 SIGNOFF_CONFIG = signoff/sparrow_rrs.toml
 
-.PHONY: ci ci-signoff ci-early route-fix-test
-ci: ci-signoff ci-flow ci-early route-fix-test
+.PHONY: ci ci-signoff ci-early route-fix-test stage-test stage-test-case
+ci: ci-signoff ci-flow ci-early route-fix-test stage-test
+
+# A stage whose first command fails must stop and write no stamp, even when
+# a later command of its list succeeds
+stage-test:
+	@rm -rf build/stage_test
+	@mkdir -p build/stage_test
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) STAMPS=build/stage_test stage-test-case > build/stage_test/case.log 2>&1; then \
+	    echo "stage-test: the stage passed with its first command failed"; exit 1; \
+	fi
+	@grep -q "^case: failed, no stamp written" build/stage_test/case.log || \
+	    { echo "stage-test: the stage failed, but not at its command"; exit 1; }
+	@! test -e build/stage_test/case || { echo "stage-test: the failed stage wrote its stamp"; exit 1; }
+	@echo "stage-test: passed"
+
+stage-test-case:
+	$(call stage,case,Makefile,build/stage_test/result,false && touch build/stage_test/result)
 
 ci-signoff: macro-lib
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
