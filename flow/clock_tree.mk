@@ -25,13 +25,17 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/tcl/cts_pre.tcl
 # tap with a slew of over 100 ps at global route, and at 40 um each extra
 # repeater added to the insertion delay (trials T14 to T18).
 # Clock gates are cloned to drive local groups directly. The choices come
-# from tree trials T0 to T18 (runs/c01_clock_tree_trials.rst).
+# from tree trials T0 to T18 (runs/c01_clock_tree_trials.rst). Each gate
+# and clone is an ICGx8DC, whose output slew at TT is half an ICGx4's at
+# 46 fF: the window's groups of 20 flops within 30 um read up to 73.7 ps at
+# their clock pins behind an ICGx4 once routed (sign-off of commit
+# 9529d0a), against 60 ps at TT.
 export TRUNK_CELL             = BUFx24_ASAP7_75t_SL
 export TRUNK_SPACING          = 120
 export CLOCK_TAP_SPAN         = 90
 export TAP_CELL               = BUFx24_ASAP7_75t_SL
 export TAP_BRANCH_SPACING     = 60
-export CLOCK_GATE_CELL        = ICGx4_ASAP7_75t_SL
+export CLOCK_GATE_CELL        = ICGx8DC_ASAP7_75t_SL
 export CLOCK_GATE_SINKS       = 24
 export CLOCK_GATE_SPAN        = 30
 
