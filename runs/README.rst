@@ -210,13 +210,27 @@ given once the run reaches the stage that judges them.
      - routed (0 violations after pass 6); the repair after routing's
        first round was in its router at the end of the session; ``clk``
        read 440.8/98.4 ps at SS, 348.7/81.9 at TT and 304.6/76.0 at FF on
-       the routed design
+       the routed design; not taken further, superseded by r19 for its
+       clock gates
      - flow report, extracted: -13.71 before the repair (+12.18 at global
        route against its 10 ps margin)
      - -66.17 before the repair
      - +2.94 before the repair (flow report, extracted)
      - 0 (global route)
      - 0 router violations (flow router)
+     - as r17 (the same synthesis and placement)
+   * - r19
+     - a5291a2 (flow inputs), then 806a58a (``make signoff`` from
+       detailed routing on; an empty build folder on a new machine,
+       r18's RTL and tree with ICGx8DC clock gates)
+     - in detailed routing at the end of the session; ``clk`` read
+       495.4/103.8 ps at SS, 402.1/93.2 at TT and 353.7/91.5 at FF at
+       global route
+     - project report, global route: +10.97
+     - 0
+     - +9.52 at FF (global route)
+     - 0 (global route)
+     - not yet run
      - as r17 (the same synthesis and placement)
 
 
@@ -269,8 +283,13 @@ given once the run reaches the stage that judges them.
   and the functional sign-off of its sources.
 - ``r18_clock_tree.rst``: the current RTL with tree T18 (a repeater at
   the root for every tap, bounded tap balancing and leaf balancing), the
-  layout to be signed off for it, its repeat from an empty build folder,
-  the tree on its routed design and the repair after routing.
+  layout first meant to be signed off for it, its repeat from an empty
+  build folder, the tree on its routed design and the repair after
+  routing.
+- ``r19_clock_gates.rst``: the current RTL with tree T18 and ICGx8DC
+  clock gates against the clock slew limit at TT, the layout to be signed
+  off for it, and the repair stage that wrote its stamp after a failed
+  round.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same

@@ -278,3 +278,9 @@ design's sign-off run, the IR ECO, its sign-off run, the hand-off views
 and MBIST on the ECO's netlist, and the IR table. The clock-tree check is
 to be read on the closed design and on the database after the IR ECO,
 against 428.3/113.2 ps at SS, 350.1/97.8 at TT and 310.2/91.9 at FF.
+
+The build folder did not survive the next change of machine, and run r18
+is not taken further: a sign-off of its sources (commit 9529d0a) read
+73.7 ps of clock slew at TT behind the window ring's ICGx4 clock gate
+clones, against 60 ps, and run r19 (``runs/r19_clock_gates.rst``) lays
+out the same RTL with ICGx8DC clock gates.

@@ -48,24 +48,46 @@ runs/r16_mended_rtl.rst and runs/r17_window_refresh.rst). No layout of
 the current sources has been signed off yet, so the block that would be
 handed over is still release 1.0.
 
-**Run r18** (runs/r18_clock_tree.rst) is the layout of the current
+**Run r19** (runs/r19_clock_gates.rst) is the layout of the current
 sources: the RTL of commit 00bc5b7 with clock tree T18 (commit 77d5d06:
 every region tap fed over a repeater at the root, no tap or leaf delayed
 past the latest tap, each leaf balanced after the taps;
-runs/c01_clock_tree_trials.rst). Its global route reads `clk` at
-491.8/101.8 ps at SS, 395.4/87.0 at TT and 347.2/81.4 at FF, with no
-overflow and setup and hold met at their 10 ps margins (+12.18 and
-+10.00 ps). Its first pass stopped in detailed routing; the repeat from an
-empty build folder (commit 0b7d949) gave the same figures to global
-route and routed clean (0 violations after pass 6). On the routed design,
-before the repair after routing, `clk` reads 440.8/98.4 ps at SS,
-348.7/81.9 at TT and 304.6/76.0 at FF, below release 1.0's closed design
-at every corner. The repair's first round was in its router when this
-README was written, so r18 has no GDS, own checks or sign-off verdict
-yet, and whether its tree meets the figures listed for the clock-tree
-miss on the closed design and after the IR ECO is open. Run r17, the same RTL with the earlier tree
-T13b, reached its GDS but read `clk` at 465.7/162.3 ps at SS on its
-closed design, behind those figures, and is not taken to sign-off
+runs/c01_clock_tree_trials.rst), every clock gate and clone an ICGx8DC
+(commit a5291a2). Its global route reads `clk` at 495.4/103.8 ps at SS,
+402.1/93.2 at TT and 353.7/91.5 at FF, with no overflow, setup +10.97 ps
+at SS and hold +9.52 ps at FF, and the worst register clock pin at 42.9
+ps at TT. It was in detailed routing when this README was written, so it
+has no GDS, own checks or sign-off verdict yet.
+
+Run r18 (runs/r18_clock_tree.rst), the same sources with ICGx4 clock
+gates, routed clean, but its build folder did not survive and it is not
+taken further. A sign-off of commit 9529d0a (r18's sources) from a clean
+checkout failed on items that the pending list did not cover:
+
+- clock slew at TT, 73.7 ps against 60 ps on 15 register clock pins
+  behind one clone of the window ring's clock gates (func, shift and
+  mbist). Each gate and clone is now an ICGx8DC, whose output slew is
+  half an ICGx4's; whether r19's routed design meets 60 ps is open until
+  it is read;
+- setup at SS (-13.71 ps, 14 endpoints, 66.17 ps in all, func and
+  mbist), slew (192 pins over at SS, the worst the test enable pins of the
+  MBIST gates' clones at 447.3 ps against 320 ps) and load (one pin, 25.03
+  fF against 23.04 fF), with 15 further slew and load items: the figures
+  of the routed design before the repair after routing. The repair
+  stage ran its rounds as one list of commands joined by `&&`, so a
+  failure in its first round let the stage write its stamp and the final
+  database was the routed one unrepaired; that run's logs are not here, so
+  which command failed is not known. A stage now stops on any failed
+  command (commit 622794d, `make stage-test`). The repair itself is not
+  yet shown on the current sources by a finished sign-off run;
+- the record: cell area 13,806 against 13,505 um2, 14 exceptions against
+  15 and power 57.868 against 55.994 mW, against runs/signoff.csv, which
+  holds release 1.0's figures. These stay on the pending list until a
+  finished sign-off run of the current sources renews the file.
+
+Run r17, the same RTL with the earlier tree T13b, reached its GDS but
+read `clk` at 465.7/162.3 ps at SS on its closed design, behind the
+figures listed for the clock-tree miss, and is not taken to sign-off
 (runs/r17_window_refresh.rst).
 
 ![Final layout of run r14](doc/layout_placed.png)
@@ -77,7 +99,7 @@ purple, other logic teal.
 
 ## Signed off and open
 
-The current RTL is **not signed off**: its layout is run r18's, which
+The current RTL is **not signed off**: its layout is run r19's, which
 had not reached its GDS when this README was written (see above). No ECO
 script or patch is tied to release 1.0's layout: the IR ECO (eco/) and
 the route fix read each run's own drop maps and database, so the new
@@ -112,9 +134,14 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Sign-off of the current RTL: run r18 is its layout, routed; its repair
-  after routing, GDS, own checks, sign-off runs, IR ECO and hand-off are
-  still to run (see above).
+- Sign-off of the current RTL: run r19 is its layout, in detailed
+  routing; its repair after routing, GDS, own checks, sign-off runs, IR
+  ECO and hand-off are still to run, and the clock slew, slack, slew and
+  load items that the sign-off of commit 9529d0a failed are to be read on
+  it (see above).
+- The record of the main figures (cell area, exceptions, power): runs/
+  signoff.csv holds release 1.0's figures until a finished sign-off run
+  of the current sources renews it (see above).
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
@@ -142,10 +169,13 @@ Open, each with its row, figures and attempts in `signoff/pending`:
   ps at SS on the closed design, before the ECO spread the clock buffers
   of its windows), with tree T13b. The current RTL's layout must read no
   more than these; run r17's closed design read 465.7/162.3 ps at SS,
-  374.9/134.7 at TT and 328.0/120.1 at FF, and run r18 has the new tree
-  T18 (491.6/101.7 ps at SS at global route on r17's placement; on r18's
-  routed design before the repair after routing 440.8/98.4 at SS,
-  348.7/81.9 at TT and 304.6/76.0 at FF). The 240
+  374.9/134.7 at TT and 328.0/120.1 at FF. Tree T18 read 491.6/101.7 ps
+  at SS at global route on r17's placement, and on r18's routed design
+  before the repair after routing 440.8/98.4 at SS, 348.7/81.9 at TT and
+  304.6/76.0 at FF. Run r19, T18 with ICGx8DC clock gates, reads
+  495.4/103.8 at SS, 402.1/93.2 at TT and 353.7/91.5 at FF at global
+  route, 3.6 ps of insertion and 2.0 to 10.1 ps of skew above r18's
+  global route. The 240
   um trunk from the southwest pin and the 150 to 190 ps of the tree
   builder's levels below each tap keep the insertion delay above 350 ps
   (runs/c01_clock_tree_trials.rst).
@@ -206,7 +236,7 @@ formal` and, for the protocol models, the Debian package rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, each constraint check also failing on its two bad inputs (a name that matches nothing, unconstrained endpoints), then `signoff run --early` on the placed database, and `route-fix-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed'; 21 min 34 s for a fresh clone of commit beb03f8 on a new machine, beside run r15's synthesis to global routing (45 min 12 s when run one after the other, on an earlier commit); 78 min 25 s for a fresh clone of commit 06ebf42 (the mended RTL, the new bench runs and the constraint check's bad inputs) with an empty HOME and a bare environment, at a lower priority beside run r16's whole sign-off run, ending '8 passed, 0 failed' |
+| `make ci` | the CI test command (`.ci/run` calls `make -k -j3 ci`): `signoff` lock, design, bench, coverage and mutant checks, side by side with the flow through global placement and its constraint, macro, grid and floorplan checks, each constraint check also failing on its two bad inputs (a name that matches nothing, unconstrained endpoints), then `signoff run --early` on the placed database, `route-fix-test` and `stage-test`; 21 min 43 s for a fresh clone of commit 820a83c (release 1.0) with an empty HOME, at a lower priority beside run r14's own checks and sign-off run, ending '8 passed, 0 failed'; 21 min 34 s for a fresh clone of commit beb03f8 on a new machine, beside run r15's synthesis to global routing (45 min 12 s when run one after the other, on an earlier commit); 78 min 25 s for a fresh clone of commit 06ebf42 (the mended RTL, the new bench runs and the constraint check's bad inputs) with an empty HOME and a bare environment, at a lower priority beside run r16's whole sign-off run, ending '8 passed, 0 failed' |
 | `make sim` | builds the testbench with Verilator and runs its 26 runs in sign-off's twelve lists |
 | `make unit` | the unit benches of the wrappers, bridges, registers, MBIST, hazard window, sequencer, timing checker, epoch control, input buffer, bank table, hash, copy buffer, tracker and RIT, the directed tracker retry and register write tests, and the threshold-to-claim bench |
 | `make claim-time` | the longest time from a row's threshold to its claim against the specification's bound, and its failing cases (also in `make unit`, about 2 minutes) |
@@ -231,6 +261,7 @@ must reject, are listed in the following table.
 | `scan-shift` | a shift simulation through every chain of the final netlist (Verilator) |
 | `reset-xsim` | a four-state simulation of the final netlist (Icarus) in which no control output is unknown after reset |
 | `mbist-netlist` | March C- on the final netlist with all 13 macro models (Icarus), started from the register port and from `test_mbist`; done, fail, per-macro flags and signatures against the reference model, fault-free and with a stuck-at cell in one macro |
+| `stage-test` | a flow stage whose first command fails, with a second that succeeds, must stop and write no stamp (in `make ci`) |
 | `route-fix-test` | the search for router patches that touch a supply shape (`scripts/route_fix/patch_touches.py`, run by the flow after each router of the repair and the IR ECO) finds r10's case, passes a clear net and stops on an unparsed line (in `make ci`) |
 | `check-views` | the hand-off views present, with one port list, the clocks marked, the same arcs at every corner and delays falling from SS to TT to FF |
 
