@@ -223,14 +223,15 @@ given once the run reaches the stage that judges them.
      - a5291a2 (flow inputs), then 806a58a (``make signoff`` from
        detailed routing on; an empty build folder on a new machine,
        r18's RTL and tree with ICGx8DC clock gates)
-     - in detailed routing at the end of the session; ``clk`` read
-       495.4/103.8 ps at SS, 402.1/93.2 at TT and 353.7/91.5 at FF at
-       global route
+     - routed (0 violations after pass 7); the repair after routing's
+       first round was in its router at the end of the session; ``clk``
+       read 441.5/95.3 ps at SS, 353.6/82.8 at TT and 311.2/79.9 at FF on
+       the routed design
      - project report, global route: +10.97
      - 0
      - +9.52 at FF (global route)
      - 0 (global route)
-     - not yet run
+     - 0 router violations (flow router)
      - as r17 (the same synthesis and placement)
 
 

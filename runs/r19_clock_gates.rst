@@ -112,7 +112,56 @@ parasitics the worst register clock pin reads 42.9 ps
 (``u_window.g_ring[7]``, behind its gate) and the worst behind a tree
 leaf buffer 42.3 ps.
 
-4. State at the end of the session
+4. Routed design
+================
+
+Detailed routing (8 threads) started at 22:11 UTC and ended with fill at
+01:04 UTC on 30 December (about 2 h 53 min), with 27,903, 3,019, 1,848,
+33, 5, 4, 4 and 0 violations after passes 0 to 7 (r18: 27,972 after pass
+0 and 0 after pass 6).
+
+On the routed database before the repair after routing (extracted, TT,
+func constraints, the same script outside the repository as in section
+2), no register clock pin reads over 50 ps: the worst is 49.1 ps behind
+the tree leaf buffer ``clkbuf_leaf_2_clk_tap_net_south_3_regs``, and the
+worst behind a clock gate 40.5 ps (``u_window.g_ring[18]``, clone 4).
+The repair after routing leaves clock nets alone. Sign-off's own clocks
+check has not yet been run on r19.
+
+``make clock-tree``'s script on the routed design, before the repair
+after routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - r19 ``clk`` (ps)
+     - r18 ``clk`` (ps)
+     - Listed figure, closed design (ps)
+     - r19 ``clk_reg`` (ps)
+   * - SS
+     - 441.5 / 95.3
+     - 440.8 / 98.4
+     - 445.5 / 131.3
+     - 166.2 / 28.0
+   * - TT
+     - 353.6 / 82.8
+     - 348.7 / 81.9
+     - 366.4 / 116.6
+     - 134.4 / 23.5
+   * - FF
+     - 311.2 / 79.9
+     - 304.6 / 76.0
+     - 325.7 / 109.5
+     - 118.3 / 21.5
+
+5. State at the end of the session
 ==================================
 
-Detailed routing started at 22:11 UTC.
+The repair after routing's first round found the design to repair, buffered
+38 nets for slew or load beside its slew and load repair, swapped 68
+cells to another flavor in place and sent 436 nets without wires to its
+router, which was running when this record was written at 01:35 UTC.
+Still to run, in ``make signoff``'s order: the rest of the repair, the
+final database and GDS, the own checks and the closed design's sign-off
+run, the IR ECO, its sign-off run, the hand-off and the IR table.

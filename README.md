@@ -56,8 +56,12 @@ runs/c01_clock_tree_trials.rst), every clock gate and clone an ICGx8DC
 (commit a5291a2). Its global route reads `clk` at 495.4/103.8 ps at SS,
 402.1/93.2 at TT and 353.7/91.5 at FF, with no overflow, setup +10.97 ps
 at SS and hold +9.52 ps at FF, and the worst register clock pin at 42.9
-ps at TT. It was in detailed routing when this README was written, so it
-has no GDS, own checks or sign-off verdict yet.
+ps at TT. It routed clean (0 violations after pass 7). On the routed
+design before the repair after routing, `clk` reads 441.5/95.3 ps at
+SS, 353.6/82.8 at TT and 311.2/79.9 at FF, and the worst register clock
+pin 49.1 ps at TT (project extraction; sign-off's clocks check not yet
+run). Its repair after routing was in its first router when this README
+was written, so it has no GDS, own checks or sign-off verdict yet.
 
 Run r18 (runs/r18_clock_tree.rst), the same sources with ICGx4 clock
 gates, routed clean, but its build folder did not survive and it is not
@@ -67,8 +71,8 @@ checkout failed on items that the pending list did not cover:
 - clock slew at TT, 73.7 ps against 60 ps on 15 register clock pins
   behind one clone of the window ring's clock gates (func, shift and
   mbist). Each gate and clone is now an ICGx8DC, whose output slew is
-  half an ICGx4's; whether r19's routed design meets 60 ps is open until
-  it is read;
+  half an ICGx4's; r19's routed design reads at most 49.1 ps by the
+  project's extraction, and sign-off's own reading is still to come;
 - setup at SS (-13.71 ps, 14 endpoints, 66.17 ps in all, func and
   mbist), slew (192 pins over at SS, the worst the test enable pins of the
   MBIST gates' clones at 447.3 ps against 320 ps) and load (one pin, 25.03
@@ -134,8 +138,7 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Sign-off of the current RTL: run r19 is its layout, in detailed
-  routing; its repair after routing, GDS, own checks, sign-off runs, IR
+- Sign-off of the current RTL: run r19 is its layout, routed; its repair after routing, GDS, own checks, sign-off runs, IR
   ECO and hand-off are still to run, and the clock slew, slack, slew and
   load items that the sign-off of commit 9529d0a failed are to be read on
   it (see above).
@@ -174,8 +177,9 @@ Open, each with its row, figures and attempts in `signoff/pending`:
   before the repair after routing 440.8/98.4 at SS, 348.7/81.9 at TT and
   304.6/76.0 at FF. Run r19, T18 with ICGx8DC clock gates, reads
   495.4/103.8 at SS, 402.1/93.2 at TT and 353.7/91.5 at FF at global
-  route, 3.6 ps of insertion and 2.0 to 10.1 ps of skew above r18's
-  global route. The 240
+  route, and 441.5/95.3, 353.6/82.8 and 311.2/79.9 on its routed design
+  before the repair after routing, within the figures listed for the
+  closed design at every corner. The 240
   um trunk from the southwest pin and the 150 to 190 ps of the tree
   builder's levels below each tap keep the insertion delay above 350 ps
   (runs/c01_clock_tree_trials.rst).
