@@ -158,10 +158,19 @@ after routing:
 5. State at the end of the session
 ==================================
 
-The repair after routing's first round found the design to repair, buffered
-38 nets for slew or load beside its slew and load repair, swapped 68
-cells to another flavor in place and sent 436 nets without wires to its
-router, which was running when this record was written at 01:35 UTC.
+On the extracted routed database (the flow's own report, func, SS for
+setup and FF for hold) setup read -24.71 ps (TNS -285.55 ps) and hold
+-0.54 ps (r18: -13.71 and +2.94 ps). The first round's slew and load
+repair found 107 slew misses and inserted 86 buffers on 107 nets, and its
+margin step buffered 38 further nets within 10% of a limit. Its setup
+repair began from -71.30 ps on the wire-load estimate that the tool falls
+back to (message EST-0027) and ended at +20.25 ps against its 20 ps
+margin, with 77 cells resized (71 of them by threshold voltage), one
+buffer to split a load and 11 pin swaps; its hold repair inserted 5
+buffers, and 68 cells were swapped to another flavor in place. The round
+sent 436 nets without wires to its router, which left 2,930 violations
+at 80% of its pass 0 after 34 minutes and was running when this record
+was written at 02:05 UTC.
 Still to run, in ``make signoff``'s order: the rest of the repair, the
 final database and GDS, the own checks and the closed design's sign-off
 run, the IR ECO, its sign-off run, the hand-off and the IR table.
