@@ -75,6 +75,22 @@ proc ::eco_meets {} {
                   && [llength [::eco_electrical_pins 0]] == 0}]
 }
 
+# The drive resistance of a cell's output pin in kOhm, from the slope of its
+# Liberty delay tables: the largest over the libraries loaded, or 0 for a pin
+# without delay tables (a tie cell's)
+proc ::eco_drive_resistance {master pin} {
+    set lib_pins [get_lib_pins -quiet */$master/$pin]
+    if {[llength $lib_pins] == 0} {
+        utl::error FLW 976 "eco: no Liberty pin $master/$pin for its drive resistance"
+    }
+    set worst 0.0
+    foreach lib_pin $lib_pins {
+        set value [get_property $lib_pin drive_resistance]
+        if {$value > $worst} { set worst $value }
+    }
+    return $worst
+}
+
 proc ::eco_report {label} {
     puts "eco: $label"
     report_worst_slack -max
@@ -146,6 +162,21 @@ if {$repair_all} {
     set buffered {}
     set unfixed {}
     set dbu [$block getDbUnitsPerMicron]
+    # A buffer helps only a driver weaker than itself. On run r19 the step put
+    # a BUFx4 behind the BUFx24 of a 110-load net at 316.8 ps, which then read
+    # 447.6 ps on its extracted wires, and behind three BUFx5 drivers.
+    set buffer_outputs {}
+    foreach lib_pin [get_lib_pins -quiet */$::env(ECO_ELECTRICAL_BUFFER)/*] {
+        if {[get_property $lib_pin direction] eq "output"} {
+            lappend buffer_outputs [get_property $lib_pin name]
+        }
+    }
+    set buffer_outputs [lsort -unique $buffer_outputs]
+    if {[llength $buffer_outputs] != 1} {
+        utl::error FLW 977 "eco: ECO_ELECTRICAL_BUFFER $::env(ECO_ELECTRICAL_BUFFER) has output pins '$buffer_outputs', not one"
+    }
+    set strong [dict create]
+    set buffer_resistance [::eco_drive_resistance $::env(ECO_ELECTRICAL_BUFFER) $buffer_outputs]
     # The nets are all found before the first buffer goes in, since a buffer
     # moves its driver onto a new net
     set nets {}
@@ -185,7 +216,16 @@ if {$repair_all} {
             lappend unfixed "$pin ($check [format %.2f $value] on net $name, driven by an earlier round's buffer)"
             continue
         }
-        dict set nets $name [list [lindex $drivers 0] "$check [format %.2f $value] at $pin, limit [format %.2f $limit]"]
+        if {[dict exists $strong $name]} continue
+        set driver [lindex $drivers 0]
+        set master [[[$driver getInst] getMaster] getName]
+        set resistance [::eco_drive_resistance $master [[$driver getMTerm] getName]]
+        if {$resistance > 0 && $resistance <= $buffer_resistance} {
+            dict set strong $name 1
+            lappend unfixed "$pin ($check [format %.2f $value] on net $name, driven by $master at [format %.3f $resistance] kOhm, no weaker than the buffer's [format %.3f $buffer_resistance])"
+            continue
+        }
+        dict set nets $name [list $driver "$check [format %.2f $value] at $pin, limit [format %.2f $limit]"]
     }
     dict for {name entry} $nets {
         lassign $entry driver why
