@@ -155,22 +155,124 @@ after routing:
      - 325.7 / 109.5
      - 118.3 / 21.5
 
-5. State at the end of the session
-==================================
+5. Repair after routing
+=======================
 
-On the extracted routed database (the flow's own report, func, SS for
-setup and FF for hold) setup read -24.71 ps (TNS -285.55 ps) and hold
--0.54 ps (r18: -13.71 and +2.94 ps). The first round's slew and load
-repair found 107 slew misses and inserted 86 buffers on 107 nets, and its
-margin step buffered 38 further nets within 10% of a limit. Its setup
-repair began from -71.30 ps on the wire-load estimate that the tool falls
-back to (message EST-0027) and ended at +20.25 ps against its 20 ps
-margin, with 77 cells resized (71 of them by threshold voltage), one
-buffer to split a load and 11 pin swaps; its hold repair inserted 5
-buffers, and 68 cells were swapped to another flavor in place. The round
-sent 436 nets without wires to its router, which left 2,930 violations
-at 80% of its pass 0 after 34 minutes and was running when this record
-was written at 02:05 UTC.
-Still to run, in ``make signoff``'s order: the rest of the repair, the
-final database and GDS, the own checks and the closed design's sign-off
-run, the IR ECO, its sign-off run, the hand-off and the IR table.
+The session that routed the design ended in the first round's router.
+The next session ran ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+again from the stamps at 03:56 UTC on 30 December; every stage up to
+routing read its inputs unchanged, and the repair stage ran from its
+start. Each round's figures are the flow's own report on the extracted
+database (func, SS for setup, FF for hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before the round
+     - Repair
+     - Router (8 threads)
+   * - 1
+     - setup -24.71 ps (TNS -285.55 ps), hold -0.54 ps, 107 slew misses
+     - 86 buffers on 107 nets for slew; 38 nets within 10% of a limit
+       buffered beside their drivers; setup from -71.30 ps (wire-load
+       estimate, EST-0027) to +20.25 ps: 77 cells resized (71 by
+       threshold voltage), 1 buffer, 11 pin swaps; 5 hold buffers; 68
+       flavor swaps; 436 nets without wires routed
+     - 1 h 41 min 36 s, 4,032, 398, 326, 1 and 0 violations after passes
+       0 to 4, peak 37.5 GB
+   * - 2
+     - setup -76.44 ps (TNS -2,504.09 ps), hold +5.44 ps, 96 slew misses,
+       all on one net (below)
+     - 8 buffers on 12 nets for slew; 4 nets within the margin buffered,
+       each with at most 2 loads; setup from +17.67 ps (wire-load
+       estimate) to +21.11 ps with one cell resized by threshold voltage;
+       no hold miss; 1 flavor swap; 25 nets without wires routed
+     - 1 h 22 min 53 s, 366, 141 and 0 violations after passes 0 to 2,
+       peak 37.9 GB
+   * - 3
+     - setup +13.80 ps, hold +3.41 ps, no slew or load miss
+     - none: the round found the routed design met and left it as it
+       stood (messages FLW-0984 and FLW-0958)
+     - not run
+
+The repair stage ended at 07:51 UTC.
+
+The 96 slew misses after round 1 were all on net ``net13629``, whose
+110 loads read up to 447.6 ps at SS (limit 320 ps). Before round 1 the
+net was driven by the BUFx24 ``place13647`` and read 316.8 ps at its
+worst load, within the 10% margin; round 1's margin step put a BUFx4
+(``eco_electrical_buf_1023949``) beside the BUFx24 and moved all 110
+loads behind it. Its setup misses came from the same net. Round 2's slew
+repair split the net (25 loads stay on the BUFx4). The margin step
+compares no drive strength: in round 1 it also put a BUFx4 behind the
+BUFx24 ``place13859`` (68 loads, resized to BUFx8 by the setup repair)
+and behind three BUFx5 drivers of 11 to 26 loads. In this run a later
+round repaired what the step broke; had it happened in the last round,
+the final database would have kept it, since no round after the last one
+reads the routed result. The same pattern fits the figures of the
+sign-off of commit 9529d0a (test enable pins of the MBIST gates' clones
+at 447.3 ps, and its setup endpoint ``u_tracker.queue_word[1869]``, whose
+driver net round 1 of this run also buffered), but that run's logs are
+not here, so its cause is not shown.
+
+6. Closed design and the end of the run
+=======================================
+
+The final database and GDS followed the repair, and ``make signoff``
+started the closed design's sign-off run (``signoff run
+signoff/sparrow_rrs.toml --record``) with the own checks beside it.
+
+.. figure:: r19_layout_closed.png
+
+   The closed design's final database (``6_final.odb``), drawn by
+   ``scripts/layout_png.py``: macros in dark grey, tracker cells red, RIT
+   blue, hazard window and timing checker green, sequencer yellow, copy
+   path purple, other logic teal.
+
+The own checks read on the closed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``clock-tree``, ``clk`` (insertion / skew, ps)
+     - fail: 440.5 / 95.3 at SS, 353.4 / 83.8 at TT; pass at FF, 311.0 /
+       79.4; each within the figures listed for the closed design of
+       release 1.0 (445.5 / 131.3, 366.4 / 116.6, 325.7 / 109.5), and 12.2,
+       3.3 and 0.8 ps of insertion over the figures listed after its IR ECO
+   * - ``clock-tree``, ``clk_reg``
+     - 166.3 / 28.1 at SS, 134.5 / 23.6 at TT, 118.4 / 21.5 at FF
+   * - ``check-vt``
+     - pass: SLVT 7.24% (6,825 of 94,223 cells)
+   * - ``check-chains``
+     - pass: 17 chains, 14,564 scan flops
+   * - ``check-bumps``, ``reset-xsim``
+     - pass
+   * - the bad inputs of these checks
+     - each rejected
+
+The other own checks' verdicts were not read before the build folder was
+lost (below).
+
+The sign-off run's groups read while it ran (report.json): size,
+structure, placement, grid, design (14 of 14), equivalence (6 of 6),
+crossings (12 of 12) and LVS (7 of 7) passed; antenna had nothing to
+judge. Slack, electrical, clocks, DRC, routing, IR, power, goals and the
+record were still running when they were last read.
+
+The run came to its end: it wrote the closed design's rows of
+``runs/signoff.csv``. Those rows read cell area 13,936.1 um2 (release
+1.0: 13,505.4), 14 exceptions (15), setup +13.80 ps, hold +3.415 ps,
+power 58.452 mW (55.994), 89,610 cells at synthesis, 97,248 timed
+endpoints and 996,144 um of wire. Its verdict and report.json were in the
+build folder, which did not survive the session, and the file was left at
+release 1.0's figures, since nothing shows whether the run that wrote
+these passed. The rows of the block after the IR ECO were not written,
+so the IR ECO's sign-off did not finish; whether the IR ECO itself did is
+not known.
+
+Run r19 therefore has no sign-off verdict. Its sources, with the margin
+step of the repair after routing changed as in section 5 (commit
+8df37ab), are laid out again as run r20.
