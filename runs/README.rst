@@ -223,16 +223,30 @@ given once the run reaches the stage that judges them.
      - a5291a2 (flow inputs), then 806a58a (``make signoff`` from
        detailed routing on; an empty build folder on a new machine,
        r18's RTL and tree with ICGx8DC clock gates)
-     - routed (0 violations after pass 7); the repair after routing's
-       first round was in its router at the end of the session; ``clk``
-       read 441.5/95.3 ps at SS, 353.6/82.8 at TT and 311.2/79.9 at FF on
-       the routed design
-     - project report, global route: +10.97
-     - 0
-     - +9.52 at FF (global route)
+     - closed design after three repair rounds; own checks pass except
+       the clock tree (440.5/95.3 ps at SS, within the closed-design
+       figures listed for the miss); the closed design's sign-off run
+       wrote its record rows, but its verdict was lost with the build
+       folder; IR ECO and hand-off unfinished; superseded by r20
+     - flow report, extracted: -24.71 before the repair, +13.80 after
+       it (func)
+     - -285.55 before the repair, 0 after it
+     - -0.54 before the repair, +3.41 after it (flow report, extracted)
      - 0 (global route)
-     - 0 router violations (flow router)
-     - as r17 (the same synthesis and placement)
+     - 0 router violations (flow and repair routers)
+     - 13,936.1 um2 of cells in the closed design (its sign-off record
+       rows); 89,610 cells at synthesis, 94,223 standard cells in the closed design
+   * - r20
+     - 8df37ab (``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from
+       an empty build folder; r19's sources with the margin step that
+       buffers only behind a weaker driver)
+     - in its first stages when this table was written
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 2. Records
@@ -288,9 +302,10 @@ given once the run reaches the stage that judges them.
   build folder, the tree on its routed design and the repair after
   routing.
 - ``r19_clock_gates.rst``: the current RTL with tree T18 and ICGx8DC
-  clock gates against the clock slew limit at TT, the layout to be signed
-  off for it, and the repair stage that wrote its stamp after a failed
-  round.
+  clock gates against the clock slew limit at TT, its repair after
+  routing in three rounds and the margin step's buffer behind a strong
+  driver, its closed design's own checks and the sign-off run whose
+  verdict was lost.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same

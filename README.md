@@ -45,54 +45,27 @@ constraints at e0b4882, the clock tree at 77d5d06):
 Each RTL mend has a bench run that fails on the RTL before it and passes
 on the current one (commits f0370d4 and 7f4669c,
 runs/r16_mended_rtl.rst and runs/r17_window_refresh.rst). No layout of
-the current sources has been signed off yet, so the block that would be
+the current sources has been signed off, so the block that would be
 handed over is still release 1.0.
 
-**Run r19** (runs/r19_clock_gates.rst) is the layout of the current
-sources: the RTL of commit 00bc5b7 with clock tree T18 (commit 77d5d06:
-every region tap fed over a repeater at the root, no tap or leaf delayed
-past the latest tap, each leaf balanced after the taps;
+**Run r20** is the layout of the current sources (commit 8df37ab): the RTL
+of commit 00bc5b7, clock tree T18 (commit 77d5d06;
 runs/c01_clock_tree_trials.rst), every clock gate and clone an ICGx8DC
-(commit a5291a2). Its global route reads `clk` at 495.4/103.8 ps at SS,
-402.1/93.2 at TT and 353.7/91.5 at FF, with no overflow, setup +10.97 ps
-at SS and hold +9.52 ps at FF, and the worst register clock pin at 42.9
-ps at TT. It routed clean (0 violations after pass 7). On the routed
-design before the repair after routing, `clk` reads 441.5/95.3 ps at
-SS, 353.6/82.8 at TT and 311.2/79.9 at FF, and the worst register clock
-pin 49.1 ps at TT (project extraction; sign-off's clocks check not yet
-run). Its repair after routing was in its first router when this README
-was written, so it has no GDS, own checks or sign-off verdict yet.
+(commit a5291a2), and a repair after routing whose margin step buffers a
+net only behind a driver weaker than its buffer (commit 8df37ab). It is
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build
+folder, started at 14:52 UTC on 30 December 2026, and was in its first
+stages when this README was written: it has no routed database, GDS, own
+checks or sign-off verdict yet.
 
-Run r18 (runs/r18_clock_tree.rst), the same sources with ICGx4 clock
-gates, routed clean, but its build folder did not survive and it is not
-taken further. A sign-off of commit 9529d0a (r18's sources) from a clean
-checkout failed on items that the pending list did not cover:
-
-- clock slew at TT, 73.7 ps against 60 ps on 15 register clock pins
-  behind one clone of the window ring's clock gates (func, shift and
-  mbist). Each gate and clone is now an ICGx8DC, whose output slew is
-  half an ICGx4's; r19's routed design reads at most 49.1 ps by the
-  project's extraction, and sign-off's own reading is still to come;
-- setup at SS (-13.71 ps, 14 endpoints, 66.17 ps in all, func and
-  mbist), slew (192 pins over at SS, the worst the test enable pins of the
-  MBIST gates' clones at 447.3 ps against 320 ps) and load (one pin, 25.03
-  fF against 23.04 fF), with 15 further slew and load items: the figures
-  of the routed design before the repair after routing. The repair
-  stage ran its rounds as one list of commands joined by `&&`, so a
-  failure in its first round let the stage write its stamp and the final
-  database was the routed one unrepaired; that run's logs are not here, so
-  which command failed is not known. A stage now stops on any failed
-  command (commit 622794d, `make stage-test`). The repair itself is not
-  yet shown on the current sources by a finished sign-off run;
-- the record: cell area 13,806 against 13,505 um2, 14 exceptions against
-  15 and power 57.868 against 55.994 mW, against runs/signoff.csv, which
-  holds release 1.0's figures. These stay on the pending list until a
-  finished sign-off run of the current sources renews the file.
-
-Run r17, the same RTL with the earlier tree T13b, reached its GDS but
-read `clk` at 465.7/162.3 ps at SS on its closed design, behind the
-figures listed for the clock-tree miss, and is not taken to sign-off
-(runs/r17_window_refresh.rst).
+Run r19 (runs/r19_clock_gates.rst), the same sources before commit
+8df37ab, reached its closed design: routed clean, setup +13.80 ps at SS
+and hold +3.41 ps at FF after three rounds of the repair after routing
+(the flow's report on the extracted design), and `clk` at 440.5/95.3 ps
+at SS, 353.4/83.8 at TT and 311.0/79.4 at FF (`make clock-tree`). Its
+sign-off run came to its end but its verdict was lost with its build
+folder, and its IR ECO, the ECO's sign-off and the hand-off did not
+finish, so r19 is not signed off.
 
 ![Final layout of run r14](doc/layout_placed.png)
 
@@ -103,11 +76,11 @@ purple, other logic teal.
 
 ## Signed off and open
 
-The current RTL is **not signed off**: its layout is run r19's, which
-had not reached its GDS when this README was written (see above). No ECO
-script or patch is tied to release 1.0's layout: the IR ECO (eco/) and
-the route fix read each run's own drop maps and database, so the new
-layout runs them as they are.
+The current RTL is **not signed off**: its layout is run r20, which had
+not reached its routed database when this README was written (see
+above). No ECO script or patch is tied to release 1.0's layout: the IR
+ECO (eco/) and the route fix read each run's own drop maps and database,
+so the new layout runs them as they are.
 
 Release 1.0 is **not signed off**. Both sign-off runs of r14 end **SIGNOFF
 OPEN** with one open item, the workload goal of 1,000 requests per 1,000
@@ -138,48 +111,46 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Sign-off of the current RTL: run r19 is its layout, routed; its repair after routing, GDS, own checks, sign-off runs, IR
-  ECO and hand-off are still to run, and the clock slew, slack, slew and
-  load items that the sign-off of commit 9529d0a failed are to be read on
-  it (see above).
+- Sign-off of the current RTL: run r20 is its layout, in its first stages
+  (see above). The items that a sign-off of commit 9529d0a (the same RTL
+  with ICGx4 clock gates) failed are to be read on it: clock slew 73.7 ps
+  against 60 ps at TT behind a window ring gate's clone, setup -13.71 ps
+  at SS, 192 pins over the slew limit at SS (447.3 ps against 320 ps on
+  the MBIST gate clones' test enable pins) and one over the load limit
+  (25.03 against 23.04 fF). The stronger clock gates (commit a5291a2), the
+  repair stage that stops on a failed command (commit 622794d) and the
+  margin step that no longer buffers a strong driver (commit 8df37ab) are
+  meant to meet them, and no finished sign-off run shows it yet.
 - The record of the main figures (cell area, exceptions, power): runs/
-  signoff.csv holds release 1.0's figures until a finished sign-off run
-  of the current sources renews it (see above).
+  signoff.csv holds release 1.0's figures until a sign-off run of the
+  current sources with a verdict renews it. Run r19's sign-off wrote
+  13,936.1 um2, 14 exceptions and 58.452 mW (release 1.0: 13,505.4, 15
+  and 55.994), but its verdict was lost, and the file keeps release 1.0's
+  figures.
 - Requests accepted in the sustained workload: 999 per 1,000 cycles
   against 1,000, because 18 cycles of 20,000 at the ends of the copy's
   write phases have no legal request (runs/b02_workload_full_rate.rst,
   doc/spec.rst).
-- Time of `make signoff` from an empty build folder: about 7 h on the machine of run r15 (6 h 30 min
-  to the ECO's sign-off and IR table, then the hand-off), about 7 h 40 min on
-  r13's, against about six hours. Detailed routing takes most of it: the flow's router
-  (1 h 1 min), the two rounds of the repair after routing (32 and 29 min)
-  and the IR ECO's two routers (37 and 34 min), each at 36 to 40 GB of
-  the machine's 47 GB, so no two can run side by side. The repair rounds
-  and the ECO's hold round run only when the routed design misses, and a
-  round of flavor swaps alone needs no router (runs/r13_release.rst,
-  section 2); the sign-off runs of the closed design and of the ECO wait
-  for their databases. The own checks and the hand-off now run beside
-  the sign-off runs (from commit e0b4882; not yet timed through a whole
-  run). A repair round after one that found the design met now skips its
-  extraction and routing (from commit 00bc5b7; on run r16 two such
-  rounds spent about 20 minutes). The current RTL's layout takes longer:
-  run r18 reached its routed design 3 h 54 min after starting from an
-  empty build folder, its router alone taking 2 h 36 min over seven
-  passes (runs/r18_clock_tree.rst), so the whole command will take more
-  than one working session.
+- Time of `make signoff` from an empty build folder: about 7 h for
+  release 1.0 on the machine of run r15 (6 h 30 min to the ECO's sign-off
+  and IR table, then the hand-off), against about six hours. The current
+  sources take longer, so the whole command takes more than one working
+  session: run r19 reached its routed database 5 h 9 min after it started
+  (its router 2 h 53 min over eight passes), and its repair after routing
+  took 3 h 55 min, two rounds with a router each (1 h 42 min and 1 h 23
+  min, at up to 37.9 GB of the machine's 47 GB, so no two can run side by
+  side). Its second round repaired what the first round's margin step had
+  broken, which commit 8df37ab prevents. The own checks and the hand-off
+  run beside the sign-off runs, and a repair round after one that found
+  the design met skips its extraction and routing.
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
-  310.2/91.9 at FF against 350/80 on the released database (445.5/131.3
-  ps at SS on the closed design, before the ECO spread the clock buffers
-  of its windows), with tree T13b. The current RTL's layout must read no
-  more than these; run r17's closed design read 465.7/162.3 ps at SS,
-  374.9/134.7 at TT and 328.0/120.1 at FF. Tree T18 read 491.6/101.7 ps
-  at SS at global route on r17's placement, and on r18's routed design
-  before the repair after routing 440.8/98.4 at SS, 348.7/81.9 at TT and
-  304.6/76.0 at FF. Run r19, T18 with ICGx8DC clock gates, reads
-  495.4/103.8 at SS, 402.1/93.2 at TT and 353.7/91.5 at FF at global
-  route, and 441.5/95.3, 353.6/82.8 and 311.2/79.9 on its routed design
-  before the repair after routing, within the figures listed for the
-  closed design at every corner. The 240
+  310.2/91.9 at FF against 350/80 on release 1.0's database after the IR
+  ECO (445.5/131.3, 366.4/116.6 and 325.7/109.5 on its closed design),
+  with tree T13b. The current sources' tree T18 with ICGx8DC gates read
+  440.5/95.3 ps at SS, 353.4/83.8 at TT and 311.0/79.4 at FF on run r19's
+  closed design: within the closed-design figures at every corner, and
+  12.2, 3.3 and 0.8 ps of insertion over the figures after the IR ECO; no
+  database after the IR ECO of the current sources has been read. The 240
   um trunk from the southwest pin and the 150 to 190 ps of the tree
   builder's levels below each tap keep the insertion delay above 350 ps
   (runs/c01_clock_tree_trials.rst).
