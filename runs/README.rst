@@ -240,7 +240,8 @@ given once the run reaches the stage that judges them.
      - 8df37ab (``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from
        an empty build folder; r19's sources with the margin step that
        buffers only behind a weaker driver)
-     - in its first stages when this table was written
+     - detailed routing when this table was written; placement, clock
+       tree and global route as r19's
      -
      -
      -
@@ -306,6 +307,9 @@ given once the run reaches the stage that judges them.
   routing in three rounds and the margin step's buffer behind a strong
   driver, its closed design's own checks and the sign-off run whose
   verdict was lost.
+- ``r20_current_sources.rst``: the current sources, with the margin step
+  that buffers only behind a weaker driver, from an empty build folder,
+  the layout to be signed off for them.
 - ``signoff.csv``: the figures of the whole sign-off runs of r13 and r14
   (``--record``), the closed design under ``sparrow_rrs`` and the block
   after the IR ECO under ``sparrow_rrs_eco``; r14 wrote the same
