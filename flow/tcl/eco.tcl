@@ -91,6 +91,61 @@ proc ::eco_drive_resistance {master pin} {
     return $worst
 }
 
+# The STA net of a database net, checked against it
+proc ::eco_sta_net {db_net} {
+    foreach pattern [list [$db_net getName] [string map {"\\" ""} [$db_net getName]]] {
+        foreach sta_net [get_nets -quiet $pattern] {
+            if {[sta::sta_to_db_net $sta_net] eq $db_net} { return $sta_net }
+        }
+    }
+    return ""
+}
+
+# The centre of an instance in database units
+proc ::eco_inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Moves the half of a net's loads that lies farthest from its driver behind
+# a new buffer at their centre: a buffer of the driver's own cell if the
+# driver is a buffer, else buffer_cell. Returns a description, or "" when
+# the net has fewer than two loads or no STA net.
+proc ::eco_split_loads {db_net driver buffer_cell index} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set sta_net [::eco_sta_net $db_net]
+    if {$sta_net eq ""} { return "" }
+    lassign [::eco_inst_centre [$driver getInst]] dx dy
+    set loads {}
+    foreach pin [sta::net_load_pins $sta_net] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+        lassign [::eco_inst_centre [$iterm getInst]] x y
+        lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $pin]
+    }
+    if {[llength $loads] < 2} { return "" }
+    set loads [lsort -real -index 0 $loads]
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $far {
+        lassign $load distance x y pin
+        incr sx $x
+        incr sy $y
+        lappend pins $pin
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    set lib_cell [lindex [get_lib_cells */$master] 0]
+    if {[get_property $lib_cell is_buffer]} { set buffer_cell $master }
+    set x [expr {double($sx) / [llength $far] / $dbu}]
+    set y [expr {double($sy) / [llength $far] / $dbu}]
+    insert_buffer -buffer_cell $buffer_cell -net $sta_net -load_pins $pins \
+        -buffer_name eco_split_buf_$index -net_name eco_split_net_$index -location [list $x $y]
+    return "[llength $far] of [llength $loads] loads behind a $buffer_cell at ([format %.1f $x], [format %.1f $y])"
+}
+
 proc ::eco_report {label} {
     puts "eco: $label"
     report_worst_slack -max
@@ -157,14 +212,19 @@ if {$repair_all} {
     # tracker nets within the slew and load margins and left them unbuffered,
     # and the sign-off run read 321.7 ps against 320 ps and 23.7 fF against
     # 23.04 fF. Each net still within ECO_ELECTRICAL_MARGIN percent of a limit
-    # on its extracted wires gets a buffer beside its driver, which then drives
-    # only the buffer's input.
+    # on its extracted wires whose driver is weaker than ECO_ELECTRICAL_BUFFER
+    # gets such a buffer beside its driver, which then drives only the
+    # buffer's input. Behind a driver no weaker than the buffer, a net within
+    # its limits is left as it is, and a net over a limit has the farther
+    # half of its loads split off (::eco_split_loads).
     set buffered {}
     set unfixed {}
     set dbu [$block getDbUnitsPerMicron]
-    # A buffer helps only a driver weaker than itself. On run r19 the step put
-    # a BUFx4 behind the BUFx24 of a 110-load net at 316.8 ps, which then read
-    # 447.6 ps on its extracted wires, and behind three BUFx5 drivers.
+    # A buffer beside its driver helps only a driver weaker than itself. On
+    # run r19 the step put a BUFx4 behind the BUFx24 of a 110-load net at
+    # 316.8 ps, which then read 447.6 ps on its extracted wires, and behind
+    # three BUFx5 drivers. On run r20 the BUFx24 of net13841 (68 loads) read
+    # 323.5 ps after repair_design, which left the net as it was.
     set buffer_outputs {}
     foreach lib_pin [get_lib_pins -quiet */$::env(ECO_ELECTRICAL_BUFFER)/*] {
         if {[get_property $lib_pin direction] eq "output"} {
@@ -175,7 +235,7 @@ if {$repair_all} {
     if {[llength $buffer_outputs] != 1} {
         utl::error FLW 977 "eco: ECO_ELECTRICAL_BUFFER $::env(ECO_ELECTRICAL_BUFFER) has output pins '$buffer_outputs', not one"
     }
-    set strong [dict create]
+    set over [dict create]
     set buffer_resistance [::eco_drive_resistance $::env(ECO_ELECTRICAL_BUFFER) $buffer_outputs]
     # The nets are all found before the first buffer goes in, since a buffer
     # moves its driver onto a new net
@@ -201,7 +261,10 @@ if {$repair_all} {
         }
         set net [$iterm getNet]
         set name [$net getName]
-        if {[dict exists $nets $name]} continue
+        if {[dict exists $nets $name]} {
+            if {$value > $limit} { dict set over $name 1 }
+            continue
+        }
         set drivers {}
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} { lappend drivers $term }
@@ -216,19 +279,32 @@ if {$repair_all} {
             lappend unfixed "$pin ($check [format %.2f $value] on net $name, driven by an earlier round's buffer)"
             continue
         }
-        if {[dict exists $strong $name]} continue
-        set driver [lindex $drivers 0]
+        dict set nets $name [list $net [lindex $drivers 0] "$check [format %.2f $value] at $pin, limit [format %.2f $limit]"]
+        if {$value > $limit} { dict set over $name 1 }
+    }
+    set split 0
+    dict for {name entry} $nets {
+        lassign $entry net driver why
         set master [[[$driver getInst] getMaster] getName]
         set resistance [::eco_drive_resistance $master [[$driver getMTerm] getName]]
         if {$resistance > 0 && $resistance <= $buffer_resistance} {
-            dict set strong $name 1
-            lappend unfixed "$pin ($check [format %.2f $value] on net $name, driven by $master at [format %.3f $resistance] kOhm, no weaker than the buffer's [format %.3f $buffer_resistance])"
+            # A driver no weaker than the buffer keeps a net within its limits;
+            # one over a limit keeps its nearer loads and a buffer at the
+            # centre of the farther ones drives those
+            if {![dict exists $over $name]} {
+                lappend unfixed "net $name ($why, within its limit; driven by $master at [format %.3f $resistance] kOhm, no weaker than the buffer's [format %.3f $buffer_resistance])"
+                continue
+            }
+            set how [::eco_split_loads $net $driver $::env(ECO_ELECTRICAL_BUFFER) $split]
+            if {$how eq ""} {
+                lappend unfixed "net $name ($why; driven by $master, no STA net or fewer than two loads to split)"
+                continue
+            }
+            incr split
+            lappend buffered $name
+            utl::info FLW 978 "eco: split net $name for $why: $how"
             continue
         }
-        dict set nets $name [list $driver "$check [format %.2f $value] at $pin, limit [format %.2f $limit]"]
-    }
-    dict for {name entry} $nets {
-        lassign $entry driver why
         lassign [[$driver getInst] getLocation] x y
         # Without -buffer_name and -net_name, insert_buffer of this OpenROAD
         # stops with a segmentation fault while it names the new instance
@@ -239,7 +315,7 @@ if {$repair_all} {
         lappend buffered $name
         utl::info FLW 980 "eco: buffered net $name for $why"
     }
-    utl::info FLW 981 "eco: [llength $buffered] nets buffered for slew or load"
+    utl::info FLW 981 "eco: [llength $buffered] nets buffered for slew or load, $split of them split"
     foreach pin $unfixed {
         utl::warn FLW 982 "eco: no buffer for $pin"
     }
