@@ -237,17 +237,20 @@ given once the run reaches the stage that judges them.
      - 13,936.1 um2 of cells in the closed design (its sign-off record
        rows); 89,610 cells at synthesis, 94,223 standard cells in the closed design
    * - r20
-     - 8df37ab (``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from
-       an empty build folder; r19's sources with the margin step that
-       buffers only behind a weaker driver)
-     - detailed routing when this table was written; placement, clock
-       tree and global route as r19's
-     -
-     -
-     -
-     -
-     -
-     -
+     - 8df37ab, then 716f000 from the repair after routing (``make
+       signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from an empty build
+       folder; r19's sources with the margin step that buffers only
+       behind a weaker driver and splits a net over a limit behind a
+       stronger one)
+     - routed (0 violations after pass 7, as r19); the repair after
+       routing's first round was in its router when this table was
+       written
+     - flow report, extracted: -24.71 before the repair
+     - -285.55 before the repair
+     - -0.54 before the repair (flow report, extracted)
+     - 0 (global route)
+     - 0 router violations (flow router)
+     - as r17 (the same synthesis and placement)
 
 
 2. Records

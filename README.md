@@ -48,15 +48,21 @@ runs/r16_mended_rtl.rst and runs/r17_window_refresh.rst). No layout of
 the current sources has been signed off, so the block that would be
 handed over is still release 1.0.
 
-**Run r20** is the layout of the current sources (commit 8df37ab): the RTL
-of commit 00bc5b7, clock tree T18 (commit 77d5d06;
-runs/c01_clock_tree_trials.rst), every clock gate and clone an ICGx8DC
-(commit a5291a2), and a repair after routing whose margin step buffers a
-net only behind a driver weaker than its buffer (commit 8df37ab). It is
-`make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build
-folder, started at 14:52 UTC on 30 December 2026, and was in its first
-stages when this README was written: it has no routed database, GDS, own
-checks or sign-off verdict yet.
+**Run r20** (runs/r20_current_sources.rst) is the layout of the current
+sources (commit 716f000): the RTL of commit 00bc5b7, clock tree T18
+(commit 77d5d06; runs/c01_clock_tree_trials.rst), every clock gate and
+clone an ICGx8DC (commit a5291a2), and a repair after routing whose
+margin step buffers a net beside its driver only when the driver is
+weaker than the buffer, and splits the loads of a net over a limit behind
+a stronger driver (commits 8df37ab and 716f000). It is `make signoff
+NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build folder, started at
+14:52 UTC on 30 December 2026. Its stages to the routed database repeat
+run r19's figure for figure (routed clean after pass 7; setup -24.71 ps
+at SS and hold -0.54 ps at FF on the extracted routed design). The first
+round of its repair after routing ended its setup repair at +20.25 ps
+against its 20 ps margin and was in its router when this README was
+written: r20 has no closed design, GDS, own checks or sign-off verdict
+yet.
 
 Run r19 (runs/r19_clock_gates.rst), the same sources before commit
 8df37ab, reached its closed design: routed clean, setup +13.80 ps at SS
@@ -76,9 +82,8 @@ purple, other logic teal.
 
 ## Signed off and open
 
-The current RTL is **not signed off**: its layout is run r20, which had
-not reached its routed database when this README was written (see
-above). No ECO script or patch is tied to release 1.0's layout: the IR
+The current RTL is **not signed off**: its layout is run r20, which was
+in its repair after routing when this README was written (see above). No ECO script or patch is tied to release 1.0's layout: the IR
 ECO (eco/) and the route fix read each run's own drop maps and database,
 so the new layout runs them as they are.
 
@@ -111,16 +116,17 @@ SLVT, scan chain, scan shift and reset checks were run after it
 (runs/r14_release.rst, section 9), with the same verdicts.
 
 Open, each with its row, figures and attempts in `signoff/pending`:
-- Sign-off of the current RTL: run r20 is its layout, in its first stages
-  (see above). The items that a sign-off of commit 9529d0a (the same RTL
+- Sign-off of the current RTL: run r20 is its layout, in its repair
+  after routing (see above). The items that a sign-off of commit 9529d0a (the same RTL
   with ICGx4 clock gates) failed are to be read on it: clock slew 73.7 ps
   against 60 ps at TT behind a window ring gate's clone, setup -13.71 ps
   at SS, 192 pins over the slew limit at SS (447.3 ps against 320 ps on
   the MBIST gate clones' test enable pins) and one over the load limit
   (25.03 against 23.04 fF). The stronger clock gates (commit a5291a2), the
   repair stage that stops on a failed command (commit 622794d) and the
-  margin step that no longer buffers a strong driver (commit 8df37ab) are
-  meant to meet them, and no finished sign-off run shows it yet.
+  margin step that no longer weakens a strong driver and splits the loads
+  of a net over a limit (commits 8df37ab and 716f000) are meant to meet
+  them, and no finished sign-off run shows it yet.
 - The record of the main figures (cell area, exceptions, power): runs/
   signoff.csv holds release 1.0's figures until a sign-off run of the
   current sources with a verdict renews it. Run r19's sign-off wrote
@@ -140,7 +146,8 @@ Open, each with its row, figures and attempts in `signoff/pending`:
   took 3 h 55 min, two rounds with a router each (1 h 42 min and 1 h 23
   min, at up to 37.9 GB of the machine's 47 GB, so no two can run side by
   side). Its second round repaired what the first round's margin step had
-  broken, which commit 8df37ab prevents. The own checks and the hand-off
+  broken, which commit 8df37ab prevents. Run r20 reached its routed
+  database in 4 h 34 min (its router 3 h 9 min). The own checks and the hand-off
   run beside the sign-off runs, and a repair round after one that found
   the design met skips its extraction and routing.
 - Clock tree: `clk` reads 428.3/113.2 ps at SS, 350.1/97.8 at TT and
