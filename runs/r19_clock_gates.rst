@@ -274,5 +274,5 @@ so the IR ECO's sign-off did not finish; whether the IR ECO itself did is
 not known.
 
 Run r19 therefore has no sign-off verdict. Its sources, with the margin
-step of the repair after routing changed as in section 5 (commit
-8df37ab), are laid out again as run r20.
+step of the repair after routing changed after section 5 (commits
+8df37ab and 716f000), are laid out again as run r20.
